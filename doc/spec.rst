@@ -1,0 +1,356 @@
+.. ===========================================================================
+.. spec.rst : teds_demod functional and physical specification
+.. ===========================================================================
+
+======================================
+teds_demod: Slot Demodulator Datasheet
+======================================
+
+1. Description
+==============
+
+``teds_demod`` is the turbo-equalizing slot demodulator of the TEDS
+base-station baseband ASIC. It is implemented in sky130hd and runs at
+83.3 MHz (12.0 ns). The chip has one instance, shared by its four carriers
+slot by slot. A slot grid is loaded from the front end, then up to four passes
+run over it. Each pass equalizes every cell with a two-branch maximum-ratio
+combiner (MRC), sends six LLRs for each data cell to the turbo decoder, and
+refines the channel anchors for the next pass from decision-directed residuals.
+Between passes the decoder returns a-priori LLRs, from which the soft symbols
+of the next pass are formed.
+
+The block is one flat level with five units and nine 512x32 SRAMs.
+
+.. table:: Units
+
+   ================  ===============  ==============================================================
+   Unit              Module           Function
+   ================  ===============  ==============================================================
+   Grid store        ``grid_store``   Writes the slot into four grid RAMs, reads one cell every two
+                                      cycles in a pass, forms the pilot anchors at load
+   Anchor estimator  ``anchor_est``   Holds anchors and refinement sums, accumulates the weighted
+                                      residuals per cell, updates the anchors after each pass
+   Soft remapper     ``soft_remap``   Holds the a-priori LLRs, forms the soft symbol and its weight
+   MRC equalizer     ``mrc_eq``       Interpolation, MRC, max-log demapper, noise scaling, LLR queue
+   Pass sequencer    ``pass_seq``     Slot and pass control, cell issue, upload and reset handshakes
+   Register file     ``axi_regs``     AXI4-Lite registers, status and interrupt
+   ================  ===============  ==============================================================
+
+Ports and registers are specified in the teds_demod Interface Datasheet.
+
+2. Slot Format
+==============
+
+2.1 Grid
+--------
+
+A slot has ``NSC`` subcarriers and always 34 symbols. The bandwidth code sets
+``NSC`` as the next table shows.
+
+.. table:: Bandwidths
+
+   ====  ==========  =====  =========  ==========  ===========
+   Code  Bandwidth   NSC    Cells      Data cells  Pilot cells
+   ====  ==========  =====  =========  ==========  ===========
+   0     25 kHz      8      272        248         24
+   1     50 kHz      16     544        496         48
+   2     100 kHz     32     1,088      992         96
+   3     150 kHz     48     1,632      1,488       144
+   ====  ==========  =====  =========  ==========  ===========
+
+Cells are visited in symbol-major order. Cell ``n`` is at symbol
+``t = n / NSC`` and subcarrier ``k = n mod NSC``. Symbols 0, 17 and 33 are
+pilot symbols, with pilot index ``j`` = 0, 1 and 2. Every other symbol carries
+data. Data cells are numbered ``d`` in the same order, skipping pilot symbols:
+``d = (t - 1) NSC + k`` for ``t`` from 1 to 16 and ``d = (t - 2) NSC + k`` for
+``t`` from 18 to 32.
+
+2.2 Pilot Values
+----------------
+
+Every pilot is a QPSK point ``p = pI + i pQ`` with ``pI, pQ`` in {+1, -1}.
+The bits come from PRBS9 (x^9 + x^5 + 1). The register ``r[8:0]`` starts at
+all ones, and each step outputs ``c = r[8] ^ r[4]`` and shifts
+``r = {r[7:0], c}``. The outputs are numbered ``c[0], c[1], ...``. The pilot
+at pilot index ``j`` and subcarrier ``k`` uses ``c[2(48 j + k)]`` for ``pI``
+and ``c[2(48 j + k) + 1]`` for ``pQ``. A bit of 0 gives +1 and a bit of 1
+gives -1. The table does not depend on the bandwidth.
+
+2.3 Constellations and Bit Mapping
+----------------------------------
+
+Each dimension is Gray-mapped pulse-amplitude modulation on odd integer levels.
+Bit ``b0`` is the sign (0 gives a positive level). The next table gives the
+magnitude for the other bits. The I dimension carries bits 0 to 2 of the cell
+and the Q dimension bits 3 to 5, in the order ``b0, b1, b2``.
+
+.. table:: Level magnitude by modulation
+
+   ========  ===========  ====================================================
+   Code      Modulation   Magnitude
+   ========  ===========  ====================================================
+   0         4-QAM        1
+   1         16-QAM       ``b1`` = 0: 1, ``b1`` = 1: 3
+   2         64-QAM       (b1, b2) = (0, 1): 1, (0, 0): 3, (1, 0): 5, (1, 1): 7
+   ========  ===========  ====================================================
+
+Code 3 is reserved and is treated as 64-QAM. An LLR is ``log P(b = 0) / P(b = 1)``,
+so a positive LLR favours bit 0.
+
+3. Numerics
+===========
+
+Every operation is on two's complement integers and is exact unless a shift or
+saturation is stated. ``>>>`` is an arithmetic right shift (floor division by
+a power of two). ``sat_n(x)`` clamps ``x`` to ``[-2^(n-1), 2^(n-1) - 1]``.
+
+3.1 Word Formats
+----------------
+
+The channel-estimate precision ``CHEST_WIDTH`` (``CW``) is a parameter of the
+RTL, accepted from 10 to 14. ``F = CW - 9`` is the number of fractional bits
+of a channel estimate. The table lists the formats.
+
+.. table:: Word formats
+
+   ==============================  ===================  ==========================
+   Quantity                        Width                Scale
+   ==============================  ===================  ==========================
+   Grid sample ``y`` (I or Q)      8 bits signed        grid units
+   Anchor ``a`` (I or Q)           CW bits signed       2^F per grid unit
+   Interpolated channel ``h``      CW + 1 bits signed   2^F per grid unit
+   A-priori LLR                    5 bits signed        LLR units
+   Output LLR                      6 bits signed        saturated to [-31, 31]
+   Soft bit ``tb``                 8 bits signed        64 = certain
+   Soft symbol ``S`` (I or Q)      10 bits signed       64 per level unit
+   Weight ``w``                    7 bits unsigned      64 = full weight
+   Residual sum ``N`` (I or Q)     12 bits signed       saturating
+   Weight sum ``D``                16 bits unsigned     saturating at 65,535
+   ==============================  ===================  ==========================
+
+3.2 Pilot Anchors
+-----------------
+
+At load, each pilot cell gives one anchor per branch ``b``:
+
+| ``qI = yI pI + yQ pQ``, ``qQ = yQ pI - yI pQ``
+| ``a = q << (CW - 10)``
+
+``q`` is ``y`` times the conjugate pilot, which is twice the channel, so the
+shift places the anchor at ``2^F`` per grid unit.
+
+3.3 Interpolation in Time
+-------------------------
+
+A cell at symbol ``t`` uses a left anchor ``l``, a right anchor ``r`` and a
+fraction ``f`` out of 256:
+
+* ``t`` from 0 to 16: ``l = 0``, ``r = 1``, ``f = (256 t + 8) / 17`` (integer division)
+* ``t`` from 17 to 33: ``l = 1``, ``r = 2``, ``f = 16 (t - 17)``
+
+Then, for each branch and each of I and Q,
+``h = a_l + (((a_r - a_l) f) >>> 8)``.
+
+3.4 Maximum-Ratio Combining
+---------------------------
+
+For branch ``b``, ``z_b = conj(h_b) y_b`` (``zI = hI yI + hQ yQ``,
+``zQ = hI yQ - hQ yI``). Then ``z = z_0 + z_1``,
+``rho = hI0^2 + hQ0^2 + hI1^2 + hQ1^2`` and ``rho_s = rho >>> F``.
+The three-product complex multiply (Architectures for Computing the Discrete
+Fourier Transform, section on complex multiplication) may be used, since it
+gives the same integers.
+
+3.5 Max-Log Demapper and Noise Scaling
+--------------------------------------
+
+For each dimension, ``x`` is ``zI`` or ``zQ``, and the demapper compares it
+with multiples of ``rho_s`` without any division:
+
+.. table:: Demapper
+
+   ==========  ================  ======================  ====================================
+   Modulation  lambda0           lambda1                 lambda2
+   ==========  ================  ======================  ====================================
+   4-QAM       ``x``             not used                not used
+   16-QAM      ``x``             ``2 rho_s - |x|``       not used
+   64-QAM      ``x``             ``4 rho_s - |x|``       ``2 rho_s - | |x| - 4 rho_s |``
+   ==========  ================  ======================  ====================================
+
+Each used value becomes an output LLR
+``L = sat_[-31,31]((lambda x SCALE) >>> SHIFT)``, where ``SCALE`` (8 bits,
+unsigned) and ``SHIFT`` (0 to 31) come from the carrier's configuration.
+The saturation is symmetric, to [-31, 31]. LLR slot ``i`` of the output word
+holds bit ``i`` of the cell (I ``b0``, ``b1``, ``b2`` in slots 0 to 2, Q in
+slots 3 to 5). Slots that the modulation does not use are 0.
+
+3.6 Soft Remapper
+-----------------
+
+The soft symbol of a data cell is formed from six input LLRs ``l_i``. In pass 1
+they are the cell's own output LLRs clamped to [-16, 15]. In later passes they
+are the a-priori LLRs stored from the decoder's upload. Each becomes a soft
+bit ``tb_i = T(l_i)``, where ``T(-l) = -T(l)`` and ``T(l) = round(64 tanh(l / 2))``:
+
+.. table:: Soft-bit table T(l) for l = 0 to 16
+
+   ==  ==  ==  ==  ==  ==  ====================
+   0   1   2   3   4   5   6 to 16
+   ==  ==  ==  ==  ==  ==  ====================
+   0   30  49  58  62  63  64
+   ==  ==  ==  ==  ==  ==  ====================
+
+With ``(t0, t1, t2)`` the soft bits of one dimension (slots 0 to 2 for I,
+3 to 5 for Q), the soft level of that dimension is:
+
+* 4-QAM: ``S = t0``
+* 16-QAM: ``S = (t0 (128 - t1)) >>> 6``
+* 64-QAM: ``m = 256 - 2 t1 + ((t1 t2) >>> 6)``, ``S = (t0 m) >>> 6``
+
+The weight ``w`` is the smallest ``|tb_i|`` over the slots that the modulation
+uses (4-QAM: 0 and 3; 16-QAM: 0, 1, 3 and 4; 64-QAM: all six). A pilot cell
+has ``S = 64 p`` and ``w = 64``.
+
+3.7 Residual Sums
+-----------------
+
+Every cell of a pass, pilots included, adds to the sums of its region ``j``
+(symbols 0 to 8 give 0, 9 to 25 give 1, 26 to 33 give 2) at its subcarrier.
+The sums hold the weighted residual of the pass's own channel estimate, so an
+anchor that is already right receives no correction whatever the weights.
+For branch ``b``, with ``h_b`` the cell's interpolated channel:
+
+| ``u = h_b S`` (complex), ``r = sat_(CW+2)((y_b << F) - (u >>> 6))`` per component
+| ``v = conj(S) r`` (``vI = SI rI + SQ rQ``, ``vQ = SI rQ - SQ rI``)
+| ``c_b = (w v) >>> (12 + F - G)`` per component
+| ``dw = (w (SI^2 + SQ^2)) >>> 14``
+
+``G`` is 1 for 4-QAM, 0 for 16-QAM and -1 for 64-QAM (the reserved code
+follows 64-QAM), so that the sums keep a similar range at every modulation.
+The sums are updated in cell order: ``N_b = sat_12(N_b + c_b)`` per component
+and ``D = min(D + dw, 65535)``. ``D`` is shared by both branches.
+
+3.8 Anchor Update
+-----------------
+
+After the last cell of a pass, every anchor ``(k, j, b)`` with ``k < NSC`` is
+updated from its sums. If ``D`` is below ``max(WEIGHT_FLOOR, 1)`` the anchor
+keeps its value. Otherwise, with ``e`` the position of the leading one of ``D``
+(0 to 15) and ``m8`` the eight bits below it
+(``m8 = ((D << (15 - e)) >> 7) mod 256``):
+
+| ``R = (65536 + ((256 + m8) >> 1)) / (256 + m8)`` (integer division, 128 to 256)
+| ``s = e + 4 + G - F``
+| ``delta = (N R) >>> s`` if ``s >= 0``, else ``(N R) << -s``
+| ``a = sat_CW(a + delta)`` per component
+
+All sums are then cleared. The mean residual of a region is added to its own
+anchor, with no extrapolation, so the update is exact for any weights when the
+channel is linear in time.
+
+4. Operation
+============
+
+4.1 Slot Sequence
+-----------------
+
+A slot goes through load, up to four passes and the upload that answers each
+pass. Only one slot is held at a time.
+
+1. Load. The first transfer on ``fe_`` while the block is idle starts a slot.
+   It must carry ``fe_first``. The carrier's configuration is copied from the
+   register file in that cycle and holds for the whole slot. Cell ``n`` is
+   written to grid RAM ``n[10:9]`` at word ``n[8:0]``. Each pilot cell writes
+   the two pilot anchors of its subcarrier, and because the anchor RAM has one
+   write port, a pilot transfer is followed by one cycle with ``fe_ready`` low.
+   A 150 kHz load with the front end always valid takes 1,776 cycles. The
+   refinement sums are cleared during the load. The load ends with the
+   ``fe_last`` transfer.
+2. Pass ``p`` (1 to ``P``). Every cell is issued, pilots included, one every
+   two cycles. Data cells send six LLRs to the decoder in one transfer on
+   ``llr_``, and every cell adds to the residual sums (section 3.7).
+3. Anchor update. After the last cell's sums are written, the update of
+   section 3.8 runs subcarrier by subcarrier.
+4. Upload. When the update has ended, ``apri_ready`` rises, and the decoder
+   answers the pass with one transfer sequence ending in ``apri_last``. A
+   continue sequence holds exactly one word for each data cell in order ``d``
+   and has ``apri_stop`` low on its last word. A stop sequence has
+   ``apri_stop`` high on its last word and may be a single word. ``apri_stop``
+   is read only on the word that carries ``apri_last``.
+
+The slot ends after the upload that follows pass ``P``, after a stop sequence,
+or after an upload error (section 4.3). Every pass, the last one included, is
+answered by an upload, so the block and the decoder always agree on where a
+slot ends. The words of the last upload and of a stop sequence are accepted
+and not used.
+
+4.2 Issue Schedule
+------------------
+
+The issue schedule is fixed from port events, so the latency can be measured at
+the ports. Edges are rising edges of ``clk``. Let ``E`` be the edge at which
+the ``fe_last`` transfer (for pass 1) or the ``apri_last`` transfer of a
+continue sequence (for later passes) is taken. Cell 0 of the pass is issued at
+edge ``E + 4``, which is the edge at which its grid read address is captured.
+While ``llr_ready`` stays high, cell ``n`` is issued at edge ``E + 4 + 2n``.
+
+The LLRs of a data cell are presented on ``llr_`` (``llr_valid`` high and
+sampled at an edge) at most 10 edges after its issue edge, with ``llr_ready``
+high. The LLR queue holds eight cells. A cell is issued only when the queue has
+room for it and every cell already in flight, so ``llr_ready`` low stops issue
+and nothing else. Backpressure never changes the LLR values or their order.
+
+``apri_ready`` is first sampled high one edge after the last anchor write of
+the update. The pass length is counted from the issue edge of cell 0 to that
+edge.
+
+4.3 Dropped Slots and Errors
+----------------------------
+
+A slot is dropped (consumed up to ``fe_last`` and not processed) when its
+carrier's enable bit is clear at the first cell, or when the number of cells up
+to ``fe_last`` differs from ``34 NSC``. Both set a status bit and increment
+``DROP_COUNT``. Cells beyond ``34 NSC`` are not written. The pilot half-rate
+rule of section 4.1 applies to a dropped slot too. A transfer without
+``fe_first`` while the block is idle is discarded and sets ``FRAME_ERR``.
+
+A continue sequence whose length is not the data-cell count sets ``APRI_ERR``
+and ends the slot with no further pass.
+
+4.4 Core Reset and the Decoder Exchange
+---------------------------------------
+
+The decoder is not reset with the core, so after a core reset it may still hold
+part of an LLR stream or an upload. ``llr_abort`` is high from core reset until
+``apri_abort_ack`` is sampled high after the reset has ended. While it is high,
+``fe_ready`` and ``llr_valid`` are low and ``apri_ready`` is high, and every
+word on ``apri_`` is discarded. The decoder must drop its exchange with the
+block, stop uploading, and then assert ``apri_abort_ack``.
+
+5. Pipeline
+===========
+
+Cycle 0 is the edge at which the grid RAM captures a cell's address. SRAM read
+data arrives after the falling edge, so each RAM output is registered at the
+next rising edge with no logic in between. Two-cycle issue lets one multiplier
+serve both branches in alternate cycles.
+
+.. table:: Pipeline stages
+
+   =======  ====================================================================
+   Cycle    Work
+   =======  ====================================================================
+   0        Grid, a-priori and branch-0 anchor reads captured
+   1        Read data registered; branch-1 anchor reads; soft bits from a-priori LLRs
+   2 to 3   Interpolation, one branch a cycle
+   3 to 6   Conjugate products and ``|h|^2``, one branch a cycle
+   7        ``z`` and ``rho``
+   8        Demapper
+   9        Noise scaling, saturation and LLR queue write
+   10       LLRs presented on ``llr_``
+   =======  ====================================================================
+
+The residual sums are read on sums RAM port 1, added and written back on port
+0. At 25 kHz the same subcarrier and region return every eight cells, which is
+16 cycles, so the read-to-write loop is shorter than 16 cycles and needs no
+bypass.
