@@ -354,3 +354,183 @@ The residual sums are read on sums RAM port 1, added and written back on port
 0. At 25 kHz the same subcarrier and region return every eight cells, which is
 16 cycles, so the read-to-write loop is shorter than 16 cycles and needs no
 bypass.
+
+6. Clocks, Resets and Modes
+===========================
+
+6.1 Clocks
+----------
+
+The block has one clock input. ``aclk`` is derived from it by the clock gate
+``u_aclk_gate``, whose enable is ``aclk_phase`` registered once on ``clk``.
+The clocks are listed in the next table.
+
+.. table:: Clocks
+
+   =========  ======================================  ==============  ===============================
+   Clock      Source                                  Period (func)   Period (shift)
+   =========  ======================================  ==============  ===============================
+   ``clk``    port ``clk``, south-west corner         12.0 ns         50.0 ns
+   ``aclk``   ``u_aclk_gate`` output, edges 1 2 5     24.0 ns         not defined, the gate is open
+   =========  ======================================  ==============  ===============================
+
+``aclk`` shares the ``clk`` tree and is timed against it with no synchronizer.
+Its phase follows the chip's divider through any reset, because the block has
+no divider of its own. A ``clk`` edge is an ``aclk`` edge exactly when
+``aclk_phase`` was sampled high at the previous ``clk`` edge.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the core and ``s_axi_aresetn`` resets the AXI interface and
+register file. Neither reaches the other's logic. Each passes a two-stage
+synchronizer on its own clock, and every flop of the domain uses the
+synchronizer output as a synchronous reset. Assertion and release are both
+synchronous, so a domain clears at one edge and the other domain, which samples
+it on the same clock tree, never captures a partly cleared word. The minimum
+reset lengths (4 ``clk`` cycles for ``rst_n``, 4 ``aclk`` cycles for
+``s_axi_aresetn``) cover the two synchronizer stages and one cycle with the
+domain held in reset. The behaviour of each reset alone is given in the
+Interface Datasheet, section 2.
+
+6.3 Modes
+---------
+
+The two modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1). Every flop is a scan flop, in eight
+chains from ``scan_in[i]`` to ``scan_out[i]`` balanced to one flop and
+stitched by placement. In test mode the reset synchronizers are bypassed and
+every clock gate is open. No chain ends on a synchronizer's first stage.
+
+7. Memories
+===========
+
+All nine memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the wrapper
+``sram_512x32``. Port 0 reads and writes, port 1 only reads. Seven macros use
+port 0 alone, and their port-1 pins are tied off inside the wrapper. The
+contents are listed in the next table.
+
+.. table:: Memories
+
+   ===============================  ===============================================  ===========  ===========
+   Instances                        Word                                             Words used   Ports
+   ===============================  ===============================================  ===========  ===========
+   ``u_grid_ram0`` to ``3``         ``{y1Q, y1I, y0Q, y0I}`` of cell ``n``           1,632        0
+   ``u_apri_ram0`` to ``2``         six 5-bit a-priori LLRs of data cell ``d``       1,488        0
+   ``u_anchor_ram``                 anchor I and Q, ``CW`` bits each                 288          0 and 1
+   ``u_sums_ram``                   residual sums of one branch, half of ``D``       288          0 and 1
+   ===============================  ===============================================  ===========  ===========
+
+8. Timing Budget
+================
+
+The slow corner is ss, 1.60 V, 100 C, and hold is also checked at ff. The flop
+figures below were read with OpenSTA from the ss_100C_1v60 Liberty for
+``sdfxtp_1`` with a 10 fF load and a 0.3 ns clock slew. The next table gives
+what a register-to-register path has left.
+
+.. table:: Register-to-register budget at ss
+
+   ==================================================  ========
+   Item                                                ns
+   ==================================================  ========
+   Period                                              12.00
+   Setup uncertainty                                   -0.36
+   Clock OCV, 5% on about 2 ns of uncommon tree        -0.10
+   Scan flop clock-to-Q (0.61) and setup (0.49)        -1.10
+   Data derate, 5% of the remaining path               -0.52
+   Logic and wire                                      9.92
+   ==================================================  ========
+
+An SRAM read starts at the falling edge (6.0 ns). The macro has a typical view
+only, which is derated by 10%, and kit cells at ss are about twice as slow as
+at tt, so 1.1 ns is budgeted for the read and about 4.0 ns is left to the
+capture flop. Only a buffer may sit between a RAM output and its capture flop.
+
+The port budgets (input and output delays from the mean clock arrival at the
+port registers) are 4.8 ns on ``fe_``, 4.2 ns on ``llr_`` and ``apri_``,
+12.0 ns on ``s_axi_`` and ``irq`` against ``aclk``, 6.0 ns on ``aclk_phase``
+and 20.0 ns on the scan ports in shift mode. A port path therefore has 6.7 ns
+(``fe_``) or 7.3 ns (decoder) of logic and wire between the pin and its flop,
+which is why every port is registered at its pin.
+
+9. Floorplan and Clocking
+=========================
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of about 1.6:1, wide east-west, fixed at RTL freeze.
+Starting utilization is the standard-cell area of the scan netlist with taps
+over the core area outside the macros, and is 45%. The nine macros are
+683.1 um by 416.5 um each, 2.56 mm2 together, and they cover about three
+quarters of the core. With an estimated 0.40 mm2 of cells the core is
+2.56 + 0.40 / 0.45 = 3.45 mm2, about 2.40 mm by 1.50 mm. The die keeps at
+least 10 um outside the core on the north and south edges for the tie-off
+routes to the port-1 pins of the outer macro rows. The first synthesis
+replaces the cell estimate.
+
+9.2 Macro Placement
+-------------------
+
+The macros follow the data flow from west to east, as the next table shows.
+
+.. table:: Macro placement
+
+   ===================================================  =================================================  ===========
+   Place                                                Macros                                             Orientation
+   ===================================================  =================================================  ===========
+   North row, flush with the north core edge            ``u_grid_ram0``, ``1``, ``2`` from west to east     R0
+   South row, flush with the south core edge, from      ``u_grid_ram3``, ``u_apri_ram0``, ``u_apri_ram1``   MX
+   about 70 um east of the west edge
+   Centre band                                          ``u_anchor_ram``, ``u_sums_ram`` near the middle,   R0
+                                                        ``u_apri_ram2`` at the east end
+   ===================================================  =================================================  ===========
+
+The macros block met1 to met4, so every signal runs in the channels between
+them. Channels are at least 40 um wide, and the placer is kept out of narrow
+channels by soft blockages. The band between the rows carries the pipeline
+from the grid write path at the west end to the LLR queue at the east end.
+
+9.3 Pins
+--------
+
+The front-end pins are on the west edge. The LLR and a-priori pins face the
+decoder on the east edge. The AXI pins and ``irq`` are on the south edge in the
+open span east of the south row, on met2 and met4, and the register file sits
+in the south-east corner. ``clk``, ``rst_n`` and ``aclk_phase`` enter at the
+south-west corner, and the scan pins are at the south end of the west edge.
+Signals route on met1 to met4. met5 carries the chip's power straps.
+
+9.4 Clock Tree
+--------------
+
+The clock enters at the south-west corner and must reach the north-east macros
+and the east ports within 3.5 ns at ss, with a skew of 0.6 ns or less. A trunk
+of ``clkbuf_16`` stages runs north on met4 to the band and east along a band
+channel on met3, with a buffer every 1.2 to 1.3 mm. Taps feed the clock gates
+and the local trees. The budget is 1.7 ns to the far corner and 1.3 ns for the
+gate and two local buffer levels, 3.0 ns in all, or 3.15 ns with the 5% late
+derate. The decoder port registers sit within 0.2 mm of the trunk's east end,
+and the SRAM clock pins are balanced with the registers.
+
+9.5 Power Grid
+--------------
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps. The
+met5 straps are the block's supply pins (``VPWR`` and ``VGND``), and the SRAM
+supplies (``vccd1`` and ``vssd1``) connect to the straps over them. Static IR
+drop is analysed with 4 mW for each SRAM against 3% per rail.
+
+10. Verification
+================
+
+The bit-exact Python model (model/) writes the testbench vectors into
+tests/cases/. The self-checking testbench is written from this specification
+and the Interface Datasheet and checks every LLR word, handshake and register
+from the ports. Its runs cover every modulation and bandwidth, backpressure on
+both decoder interfaces, the decoder's stop, dropped slots, each reset alone in
+mid-traffic, the release of ``rst_n`` in each phase of ``aclk_phase``, the
+resets at their minimum length, and one sustained 150 kHz 64-QAM workload of
+four passes that prints ``pass_cycles`` and ``llr_latency`` and gives the
+activity for power.
