@@ -190,7 +190,8 @@ slots 3 to 5). Slots that the modulation does not use are 0.
 The soft symbol of a data cell is formed from six input LLRs ``l_i``. In pass 1
 they are the cell's own output LLRs clamped to [-16, 15]. In later passes they
 are the a-priori LLRs stored from the decoder's upload. Each becomes a soft
-bit ``tb_i = T(l_i)``, where ``T(-l) = -T(l)`` and ``T(l) = round(64 tanh(l / 2))``:
+bit ``tb_i = T(l_i)``. Slots that the modulation does not use are ignored,
+whatever they hold. ``T`` is odd and ``T(l) = round(64 tanh(l / 2))``:
 
 .. table:: Soft-bit table T(l) for l = 0 to 16
 
@@ -222,13 +223,16 @@ For branch ``b``, with ``h_b`` the cell's interpolated channel:
 
 | ``u = h_b S`` (complex), ``r = sat_(CW+2)((y_b << F) - (u >>> 6))`` per component
 | ``v = conj(S) r`` (``vI = SI rI + SQ rQ``, ``vQ = SI rQ - SQ rI``)
-| ``c_b = (w v) >>> (12 + F - G)`` per component
+| ``c_b = (w v + 2^(11 + F - G)) >>> (12 + F - G)`` per component
 | ``dw = (w (SI^2 + SQ^2)) >>> 14``
 
 ``G`` is 1 for 4-QAM, 0 for 16-QAM and -1 for 64-QAM (the reserved code
 follows 64-QAM), so that the sums keep a similar range at every modulation.
-The sums are updated in cell order: ``N_b = sat_12(N_b + c_b)`` per component
-and ``D = min(D + dw, 65535)``. ``D`` is shared by both branches.
+``c_b`` is rounded to nearest, because a floor would bias every cell by half an
+LSB and move exact anchors at low weight. The sums are updated in cell order:
+``N_b = sat_12(N_b + c_b)`` per component for each branch, and
+``D = min(D + dw, 65535)`` once per cell. ``D`` is shared by both branches.
+Operations on complex values apply to I and Q separately.
 
 3.8 Anchor Update
 -----------------
@@ -245,8 +249,14 @@ keeps its value. Otherwise, with ``e`` the position of the leading one of ``D``
 | ``a = sat_CW(a + delta)`` per component
 
 All sums are then cleared. The mean residual of a region is added to its own
-anchor, with no extrapolation, so the update is exact for any weights when the
-channel is linear in time.
+anchor, with no extrapolation. When the channel is linear in time and the
+anchors are exact, every residual is zero apart from noise and rounding, so the
+update leaves the anchors in place whatever the weights (Anchor Refinement
+Study, section 2).
+
+Note that the upload after pass ``p`` first changes the LLRs of pass ``p + 2``,
+because pass ``p + 1`` forms its LLRs with anchors refined from pass ``p``'s own
+soft symbols or uploads. The upload after the last pass is never used.
 
 4. Operation
 ============
@@ -259,7 +269,8 @@ pass. Only one slot is held at a time.
 
 1. Load. The first transfer on ``fe_`` while the block is idle starts a slot.
    It must carry ``fe_first``. The carrier's configuration is copied from the
-   register file in that cycle and holds for the whole slot. Cell ``n`` is
+   register file in that cycle, together with ``WEIGHT_FLOOR``, and holds for
+   the whole slot. Cell ``n`` is
    written to grid RAM ``n[10:9]`` at word ``n[8:0]``. Each pilot cell writes
    the two pilot anchors of its subcarrier, and because the anchor RAM has one
    write port, a pilot transfer is followed by one cycle with ``fe_ready`` low.
