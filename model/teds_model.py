@@ -30,7 +30,7 @@ RANGE_SHIFT = {0: 1, 1: 0, 2: -1}
 # Soft bit T(l) for l = 0 to 16
 SOFT_BIT = (0, 30, 49, 58, 62, 63) + (64,) * 11
 
-CHEST_WIDTH_DEFAULT = 12
+CHEST_WIDTH_DEFAULT = 10
 
 
 def modulation(code):
