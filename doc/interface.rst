@@ -10,10 +10,13 @@ teds_demod: Interface Datasheet
 ========
 
 Every output comes from a flop. Every input reaches a flop through at most a
-buffer, except the ready inputs of the interfaces on which the block is the
-source (``llr_ready``, ``s_axi_bready``, ``s_axi_rready``), which drive the
-load enables of their output flops, and ``scan_en`` and ``test_mode``, which
-drive the scan network. Budgets count from the mean clock arrival at the port
+buffer, with three exceptions. The ready inputs of the interfaces on which the
+block is the source (``llr_ready``, ``s_axi_bready``, ``s_axi_rready``) drive
+the load enables of their output flops. ``scan_en`` and ``test_mode`` drive the
+scan network. ``fe_valid``, ``fe_first``, ``fe_last``, ``apri_valid`` and
+``apri_last`` also reach the ``fe_ready`` and ``apri_ready`` flops through two
+gates, because ready must be low in the cycle after a pilot, ``fe_last`` or
+``apri_last`` transfer. Each of them has its own pin flop as well. Budgets count from the mean clock arrival at the port
 registers.
 
 The ports are listed by interface in the next table.
@@ -124,9 +127,14 @@ order.
 
 The register file is an AXI4-Lite slave with 8-bit byte addresses and 32-bit
 data. Address bits 1:0 are ignored. One write and one read are handled at a
-time, and a write takes its address and data in any order. ``s_axi_wstrb``
-selects the bytes written. Every response is OKAY. Unmapped addresses read 0
-and ignore writes.
+time, and a write takes its address and data in any order. Each request channel
+has a registered ready and a one-entry skid buffer. A read waits while a write
+with both its address and data accepted is pending, so a write and a read
+accepted at the same edge return the new value. ``s_axi_wstrb`` selects the
+bytes written, and a ``STATUS`` write with ``s_axi_wstrb[0]`` low clears
+nothing. Every response is OKAY. Unmapped and read-only addresses read 0 or
+their value and ignore writes. ``s_axi_rdata`` is unknown until the first read
+and must be judged only while ``s_axi_rvalid`` is high.
 
 4. Registers
 ============
@@ -160,7 +168,9 @@ The register map is in the next table. Fields not listed read 0.
    0x2C     ``CARRIER_CFG3``  --     RW        0            as ``CARRIER_CFG0``, carrier 3
    =======  ===============  ======  ========  ===========  ===========================================================
 
-``STATUS`` bits 0 to 6 and ``DROP_COUNT`` are core-owned. They are cleared by
+``BUSY`` is high from the first cell of a slot, a dropped one included, until
+the slot ends. A slot for a disabled carrier sets ``DROP_DISABLED`` alone,
+whatever its length. ``STATUS`` bits 0 to 6 and ``DROP_COUNT`` are core-owned. They are cleared by
 a core reset and read as their reset values while the core is in reset.
 ``irq`` is high while any ``STATUS`` bit 5:1 is set with its ``IRQ_EN`` bit.
 
