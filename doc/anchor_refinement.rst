@@ -27,7 +27,7 @@ review finding R6 in view.
 =============
 
 The refined anchors come from the bit-exact model (``model/teds_model.py``)
-with ``CHEST_WIDTH`` 12 and ``WEIGHT_FLOOR`` 16. The fixed-centre anchors are
+with ``CHEST_WIDTH`` 10, the width of the design, and ``WEIGHT_FLOOR`` 16. The fixed-centre anchors are
 computed in floating point from the same cells, soft symbols and weights, so
 only the update rule differs. Each row averages four 150 kHz slots, which is
 1,152 anchors.
@@ -66,20 +66,20 @@ was produced by ``python3 model/doppler_study.py`` from the repository root.
    ===============  ======  =====  ======  ======  ======  =======  =======  =======  ==========  =========  ==========
    Channel          SNR dB  Pilot  Res. 2  Res. 3  Res. 4  Fixed 2  Fixed 3  Fixed 4  Data pilot  Data res.  Data fixed
    ===============  ======  =====  ======  ======  ======  =======  =======  =======  ==========  =========  ==========
-   0 Hz             30      0.074  0.032   0.055   0.039   0.020    0.065    0.038    0.059       0.030      0.029
-   20 Hz            30      0.077  0.049   0.073   0.058   0.056    0.093    0.070    0.075       0.033      0.050
-   40 Hz            30      0.071  0.136   0.159   0.161   0.180    0.194    0.186    0.174       0.079      0.136
-   0 Hz             20      0.226  0.106   0.084   0.065   0.065    0.078    0.057    0.182       0.045      0.041
-   20 Hz            20      0.232  0.116   0.099   0.079   0.089    0.104    0.083    0.191       0.048      0.059
-   40 Hz            20      0.217  0.167   0.169   0.167   0.192    0.197    0.188    0.243       0.086      0.139
-   0 Hz             12      0.565  0.412   0.205   0.153   0.344    0.129    0.117    0.457       0.099      0.083
-   20 Hz            12      0.580  0.419   0.211   0.159   0.355    0.150    0.133    0.469       0.101      0.093
-   40 Hz            12      0.542  0.417   0.239   0.206   0.388    0.215    0.207    0.473       0.119      0.154
-   0 Hz, weak       6       1.127  0.995   0.830   0.570   0.917    0.907    0.568    0.913       0.404      0.406
+   0 Hz             30      0.074  0.039   0.061   0.048   0.020    0.065    0.038    0.059       0.036      0.029
+   20 Hz            30      0.077  0.051   0.076   0.060   0.056    0.093    0.070    0.075       0.036      0.050
+   40 Hz            30      0.071  0.137   0.160   0.162   0.180    0.194    0.186    0.174       0.080      0.136
+   0 Hz             20      0.226  0.108   0.087   0.069   0.066    0.078    0.057    0.182       0.048      0.041
+   20 Hz            20      0.232  0.118   0.100   0.081   0.089    0.104    0.083    0.191       0.050      0.059
+   40 Hz            20      0.217  0.167   0.170   0.168   0.191    0.197    0.188    0.243       0.087      0.139
+   0 Hz             12      0.565  0.412   0.205   0.154   0.344    0.129    0.117    0.457       0.100      0.083
+   20 Hz            12      0.580  0.421   0.213   0.160   0.359    0.150    0.133    0.469       0.101      0.093
+   40 Hz            12      0.542  0.418   0.240   0.207   0.389    0.215    0.207    0.473       0.120      0.154
+   0 Hz, weak       6       1.127  0.998   0.830   0.569   0.921    0.907    0.568    0.913       0.404      0.406
    20 Hz, weak      6       1.156  1.014   0.883   0.621   0.941    0.965    0.617    0.932       0.439      0.444
-   40 Hz, weak      6       1.080  0.984   0.795   0.575   0.928    0.859    0.592    0.896       0.410      0.438
+   40 Hz, weak      6       1.080  0.985   0.795   0.575   0.931    0.859    0.592    0.896       0.410      0.438
    linear, w 6/64   --      0.010  0.010   0.010   0.010   0.099    0.099    0.099    0.009       0.009      0.077
-   linear, w 30/64  --      0.010  0.007   0.006   0.006   0.022    0.022    0.022    0.009       0.005      0.017
+   linear, w 30/64  --      0.010  0.009   0.009   0.009   0.022    0.022    0.022    0.009       0.008      0.017
    ===============  ======  =====  ======  ======  ======  =======  =======  =======  ==========  =========  ==========
 
 4. Findings
@@ -89,15 +89,16 @@ With a channel linear in time, the fixed-centre rule moves exact anchors
 away from the channel. At data weight 6/64 the weighted centres of the edge
 regions fall at symbols 1.9 and 31.4, not 4 and 29.5, and the anchor error
 rises from 0.010 to 0.099. The residual rule leaves the anchors at their
-pilot values (0.010 at weight 6/64, 0.006 at weight 30/64). This holds because
+pilot values (0.010 at weight 6/64, 0.009 at weight 30/64). This holds because
 each residual term ``c`` is rounded to nearest. With a floor shift, which
 loses half an LSB per cell on average in both components, the error at weight
-6/64 rose to 0.027 in pass 2, since a region's weight sum is then too small to
-make the bias negligible.
+6/64 rose to 0.027 in pass 2 (a run of the same script at ``CHEST_WIDTH`` 12
+before rounding was adopted), since a region's weight sum is then too small
+to make the bias negligible.
 
 In a drifting channel at 20 and 40 Hz, the residual rule gives the lower
 channel error over the data cells in every row except 12 dB at 20 Hz
-(0.101 against 0.093). At 40 Hz and 30 dB it is 0.079 against 0.136, and 0.174
+(0.101 against 0.093). At 40 Hz and 30 dB it is 0.080 against 0.136, and 0.174
 for pilot anchors alone. At 0 Hz the fixed-centre rule is slightly better
 outside the weak rows, because one residual update carries about a quarter of
 the neighbouring anchor's error (the mean interpolation fraction of an edge
