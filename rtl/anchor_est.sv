@@ -47,38 +47,36 @@ module anchor_est #(
 
     localparam int CW = CHEST_WIDTH;
     localparam int F  = CHEST_WIDTH - 9;
-    localparam int LW = CHEST_WIDTH > 12 ? CHEST_WIDTH : 12;
 
     // -----------------------------------------------------------------------
     // Tables
     // -----------------------------------------------------------------------
 
-    typedef logic [63:0][8:0]  fraction_table_t;
-    typedef logic [255:0][8:0] reciprocal_table_t;
+    // Entry i of a table is bits [9 i + 8 : 9 i]
 
     // Weights of the left (256 - f) and right (f) anchors by symbol
-    function automatic fraction_table_t fraction_table(input bit complement);
-        fraction_table_t table_value;
-        int              fraction;
+    function automatic logic [575:0] fraction_table(input bit complement);
+        logic [575:0] table_value;
+        int           fraction;
         table_value = '0;
         for (int t = 0; t < 34; t++) begin
             fraction       = t <= 16 ? (256 * t + 8) / 17 : 16 * (t - 17);
-            table_value[t] = 9'(complement ? 256 - fraction : fraction);
+            table_value[9 * t +: 9] = 9'(complement ? 256 - fraction : fraction);
         end
         return table_value;
     endfunction
 
-    function automatic reciprocal_table_t reciprocal_table();
-        reciprocal_table_t table_value;
+    function automatic logic [2303:0] reciprocal_table();
+        logic [2303:0] table_value;
         for (int m8 = 0; m8 < 256; m8++) begin
-            table_value[m8] = 9'((65536 + ((256 + m8) >> 1)) / (256 + m8));
+            table_value[9 * m8 +: 9] = 9'((65536 + ((256 + m8) >> 1)) / (256 + m8));
         end
         return table_value;
     endfunction
 
-    localparam fraction_table_t   RIGHT_WEIGHT     = fraction_table(1'b0);
-    localparam fraction_table_t   LEFT_WEIGHT      = fraction_table(1'b1);
-    localparam reciprocal_table_t RECIPROCAL_TABLE = reciprocal_table();
+    localparam logic [575:0]  RIGHT_WEIGHT     = fraction_table(1'b0);
+    localparam logic [575:0]  LEFT_WEIGHT      = fraction_table(1'b1);
+    localparam logic [2303:0] RECIPROCAL_TABLE = reciprocal_table();
 
     function automatic logic [1:0] region(input logic [5:0] t);
         return t <= 6'd8 ? 2'd0 : (t <= 6'd25 ? 2'd1 : 2'd2);
@@ -199,15 +197,8 @@ module anchor_est #(
     // of multipliers serves both.
     logic [8:0]            left_weight;
     logic [8:0]            right_weight;
-    logic                  update_multiply;
-    logic signed [11:0]    update_n_i;
-    logic signed [11:0]    update_n_q;
-    logic [8:0]            reciprocal;
-    logic signed [LW-1:0]  left_operand_i;
-    logic signed [LW-1:0]  left_operand_q;
-    logic [8:0]            left_scale;
-    logic signed [LW+9:0]  left_product_i;
-    logic signed [LW+9:0]  left_product_q;
+    logic signed [CW+9:0]  left_product_i;
+    logic signed [CW+9:0]  left_product_q;
     logic signed [CW+9:0]  right_product_i;
     logic signed [CW+9:0]  right_product_q;
     logic signed [CW:0]    h_mix_i;
@@ -215,27 +206,21 @@ module anchor_est #(
 
     always_ff @(posedge clk) begin
         if (cell_valid[0]) begin
-            left_weight  <= LEFT_WEIGHT[cell_t];
-            right_weight <= RIGHT_WEIGHT[cell_t];
+            left_weight  <= LEFT_WEIGHT[9 * cell_t +: 9];
+            right_weight <= RIGHT_WEIGHT[9 * cell_t +: 9];
         end
     end
 
-    // The anchor update borrows the left multipliers for N R, because no
-    // cell is interpolated while it runs.
-    assign left_operand_i = update_multiply ? LW'(update_n_i) : LW'(left_i);
-    assign left_operand_q = update_multiply ? LW'(update_n_q) : LW'(left_q);
-    assign left_scale     = update_multiply ? reciprocal : left_weight;
-
     always_ff @(posedge clk) begin
-        left_product_i  <= left_operand_i * signed'({1'b0, left_scale});
-        left_product_q  <= left_operand_q * signed'({1'b0, left_scale});
+        left_product_i  <= left_i * signed'({1'b0, left_weight});
+        left_product_q  <= left_q * signed'({1'b0, left_weight});
         right_product_i <= right_i * signed'({1'b0, right_weight});
         right_product_q <= right_q * signed'({1'b0, right_weight});
     end
 
     always_ff @(posedge clk) begin
-        h_mix_i <= (CW+1)'((left_product_i + (LW+10)'(right_product_i)) >>> 8);
-        h_mix_q <= (CW+1)'((left_product_q + (LW+10)'(right_product_q)) >>> 8);
+        h_mix_i <= (CW+1)'((left_product_i + right_product_i) >>> 8);
+        h_mix_q <= (CW+1)'((left_product_q + right_product_q) >>> 8);
     end
 
     // Outputs, both registered at edge 4
@@ -474,6 +459,7 @@ module anchor_est #(
             correction_q <= 13'(shifted_q);
         end
     end
+
     // -----------------------------------------------------------------------
     // Sums RAM
     // -----------------------------------------------------------------------
@@ -528,13 +514,13 @@ module anchor_est #(
     logic [23:0]        sum_new;
     logic [23:0]        sum_word0;
     logic [8:0]         weight_low;
-    logic [8:0]         weight_high;
+    logic [7:0]         weight_high;
     logic [15:0]        weight_new;
 
     assign {sum_old_q, sum_old_i} = sums_read[23:0];
     assign sum_wide_i  = 14'(sum_old_i) + 14'(correction_i);
     assign sum_wide_q  = 14'(sum_old_q) + 14'(correction_q);
-    assign weight_high = {1'b0, sums_read[31:24]} + {6'd0, dw_late[10:8]} + {8'd0, weight_low[8]};
+    assign weight_high = sums_read[31:24] + {5'd0, dw_late[10:8]} + {7'd0, weight_low[8]};
 
     always_ff @(posedge clk) begin
         if (sum_wide_i > SUM_MAX) begin
@@ -553,13 +539,15 @@ module anchor_est #(
         end
     end
 
+    // D needs no clamp at 65,535. A place takes at most 17 cells a pass and
+    // dw is at most 1,568, so D stays below 26,657.
     always_ff @(posedge clk) begin
         if (residual_valid[18]) begin
             weight_low <= {1'b0, sums_read[31:24]} + {1'b0, dw_late[7:0]};
         end
         if (residual_valid[19]) begin
             sum_word0  <= sum_new;
-            weight_new <= weight_high[8] ? 16'hffff : {weight_high[7:0], weight_low[7:0]};
+            weight_new <= {weight_high, weight_low[7:0]};
         end
     end
 
@@ -688,6 +676,7 @@ module anchor_est #(
     logic [3:0]        lead_q;
     logic [7:0]        mantissa;
     logic              enough_weight;
+    logic [8:0]        reciprocal;
     logic [4:0]        update_shift;
     logic [2:0]        shift_offset;
 
@@ -713,15 +702,12 @@ module anchor_est #(
         update_sums[5] <= update_sums[4];
     end
 
-    // Anchor reads and multiplier use for the update. The read address is
-    // {b, j, k} from the sums address {j, k, b}.
+    // Anchor reads for the update, {b, j, k} from the sums address {j, k, b}
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
             update_read_valid <= 1'b0;
-            update_multiply   <= 1'b0;
         end else begin
             update_read_valid <= update_valid[4] | update_valid[5];
-            update_multiply   <= update_valid[4] | update_valid[5];
         end
     end
 
@@ -767,55 +753,44 @@ module anchor_est #(
             enough_weight <= weight_sum >= weight_floor;
         end
         if (update_valid[4]) begin
-            reciprocal <= enough_weight ? RECIPROCAL_TABLE[mantissa] : 9'd0;
+            reciprocal <= enough_weight ? RECIPROCAL_TABLE[9 * mantissa +: 9] : 9'd0;
         end
         if (update_valid[5]) begin
             update_shift <= 5'(lead_q) + 5'(shift_offset);
         end
     end
 
-    // delta = (N R) >>> s, clamped to CW + 1 bits, which leaves every
-    // saturated anchor unchanged.
-    localparam logic signed [23:0] DELTA_MAX = 24'((1 <<< CW) - 1);
-    localparam logic signed [23:0] DELTA_MIN = -24'(1 <<< CW);
-
-    logic signed [23:0]    delta_wide_i;
-    logic signed [23:0]    delta_wide_q;
-    logic signed [CW:0]    delta_i;
-    logic signed [CW:0]    delta_q;
+    // delta = (N R) >>> s
+    logic signed [11:0]    update_n_i;
+    logic signed [11:0]    update_n_q;
+    logic signed [21:0]    update_product_i;
+    logic signed [21:0]    update_product_q;
+    logic signed [23:0]    delta_i;
+    logic signed [23:0]    delta_q;
 
     assign {update_n_q, update_n_i} = update_sums[5];
-    assign delta_wide_i             = (24'(left_product_i) <<< 2) >>> update_shift;
-    assign delta_wide_q             = (24'(left_product_q) <<< 2) >>> update_shift;
 
     always_ff @(posedge clk) begin
-        if (delta_wide_i > DELTA_MAX) begin
-            delta_i <= (CW+1)'(DELTA_MAX);
-        end else if (delta_wide_i < DELTA_MIN) begin
-            delta_i <= (CW+1)'(DELTA_MIN);
-        end else begin
-            delta_i <= (CW+1)'(delta_wide_i);
-        end
-        if (delta_wide_q > DELTA_MAX) begin
-            delta_q <= (CW+1)'(DELTA_MAX);
-        end else if (delta_wide_q < DELTA_MIN) begin
-            delta_q <= (CW+1)'(DELTA_MIN);
-        end else begin
-            delta_q <= (CW+1)'(delta_wide_q);
-        end
+        update_product_i <= update_n_i * signed'({1'b0, reciprocal});
+        update_product_q <= update_n_q * signed'({1'b0, reciprocal});
+    end
+
+    always_ff @(posedge clk) begin
+        delta_i <= (24'(update_product_i) <<< 2) >>> update_shift;
+        delta_q <= (24'(update_product_q) <<< 2) >>> update_shift;
     end
 
     // New anchor, a = sat_CW(a + delta)
-    localparam logic signed [CW+1:0] ANCHOR_MAX = (CW+2)'((1 <<< (CW - 1)) - 1);
-    localparam logic signed [CW+1:0] ANCHOR_MIN = -(CW+2)'(1 <<< (CW - 1));
+    localparam logic signed [24:0] ANCHOR_MAX = 25'((1 <<< (CW - 1)) - 1);
+    localparam logic signed [24:0] ANCHOR_MIN = -25'(1 <<< (CW - 1));
 
-    logic signed [CW+1:0]  anchor_wide_i;
-    logic signed [CW+1:0]  anchor_wide_q;
+    logic signed [24:0]    anchor_wide_i;
+    logic signed [24:0]    anchor_wide_q;
     logic signed [CW-1:0]  anchor_new_i;
     logic signed [CW-1:0]  anchor_new_q;
 
-    assign anchor_wide_i = (CW+2)'(right_i) + (CW+2)'(delta_i);
-    assign anchor_wide_q = (CW+2)'(right_q) + (CW+2)'(delta_q);
+    assign anchor_wide_i = 25'(right_i) + 25'(delta_i);
+    assign anchor_wide_q = 25'(right_q) + 25'(delta_q);
 
     always_comb begin
         if (anchor_wide_i > ANCHOR_MAX) begin

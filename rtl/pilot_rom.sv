@@ -16,10 +16,8 @@ module pilot_rom (
     // Entry {j, k} holds the chips 2 (48 j + k) and 2 (48 j + k) + 1 of the
     // PRBS9 x^9 + x^5 + 1 started from all ones. Rows j = 3 and columns k >= 48
     // are never addressed and hold 0.
-    typedef logic [255:0][1:0] pilot_table_t;
-
-    function automatic pilot_table_t pilot_table();
-        pilot_table_t table_value;
+    function automatic logic [511:0] pilot_table();
+        logic [511:0] table_value;
         logic [8:0]   state;
         logic [287:0] chips;
         state = 9'h1ff;
@@ -30,14 +28,14 @@ module pilot_rom (
         table_value = '0;
         for (int row = 0; row < 3; row++) begin
             for (int column = 0; column < 48; column++) begin
-                table_value[64 * row + column] = {chips[2 * (48 * row + column) + 1],
-                                                  chips[2 * (48 * row + column)]};
+                table_value[2 * (64 * row + column)]     = chips[2 * (48 * row + column)];
+                table_value[2 * (64 * row + column) + 1] = chips[2 * (48 * row + column) + 1];
             end
         end
         return table_value;
     endfunction
 
-    localparam pilot_table_t PILOT_TABLE = pilot_table();
+    localparam logic [511:0] PILOT_TABLE = pilot_table();
 
     // -----------------------------------------------------------------------
     // Lookup
@@ -45,7 +43,7 @@ module pilot_rom (
 
     logic [1:0] entry;
 
-    assign entry   = PILOT_TABLE[{j, k}];
+    assign entry   = PILOT_TABLE[{j, k, 1'b0} +: 2];
     assign p_i_neg = entry[0];
     assign p_q_neg = entry[1];
 

@@ -41,12 +41,12 @@ module soft_remap (
     // on. Magnitude 7 never occurs.
     localparam int SLOTS = 6;
 
-    // T(l) for |l| = 7 down to 0
-    localparam logic [7:0][6:0] SOFT_MAGNITUDE = {7'd64, 7'd64, 7'd63, 7'd62, 7'd58, 7'd49, 7'd30, 7'd0};
+    // T(l) for |l| = 7 down to 0, seven bits each
+    localparam logic [55:0] SOFT_MAGNITUDE = {7'd64, 7'd64, 7'd63, 7'd62, 7'd58, 7'd49, 7'd30, 7'd0};
 
     function automatic logic signed [7:0] soft_bit(input logic [3:0] code);
         logic signed [7:0] magnitude;
-        magnitude = signed'({1'b0, SOFT_MAGNITUDE[code[2:0]]});
+        magnitude = signed'({1'b0, SOFT_MAGNITUDE[7 * code[2:0] +: 7]});
         return code[3] ? -magnitude : magnitude;
     endfunction
 
@@ -65,33 +65,31 @@ module soft_remap (
 
     // The soft level is (t0 m) >>> 6, with m = 64 for 4-QAM, 128 - t1 for
     // 16-QAM and 256 - 2 t1 + ((t1 t2) >>> 6) for 64-QAM.
-    typedef logic [15:0][8:0]  level16_table_t;
-    typedef logic [255:0][8:0] level64_table_t;
-
-    function automatic level16_table_t level16_table();
-        level16_table_t table_value;
+    // Entry i of a table is bits [9 i + 8 : 9 i]
+    function automatic logic [143:0] level16_table();
+        logic [143:0] table_value;
         for (int c1 = 0; c1 < 16; c1++) begin
-            table_value[c1] = 9'(128 - int'(soft_bit(4'(c1))));
+            table_value[9 * c1 +: 9] = 9'(128 - int'(soft_bit(4'(c1))));
         end
         return table_value;
     endfunction
 
-    function automatic level64_table_t level64_table();
-        level64_table_t table_value;
-        int             t1;
-        int             t2;
+    function automatic logic [2303:0] level64_table();
+        logic [2303:0] table_value;
+        int            t1;
+        int            t2;
         for (int c1 = 0; c1 < 16; c1++) begin
             for (int c2 = 0; c2 < 16; c2++) begin
                 t1 = int'(soft_bit(4'(c1)));
                 t2 = int'(soft_bit(4'(c2)));
-                table_value[16 * c1 + c2] = 9'(256 - 2 * t1 + ((t1 * t2) >>> 6));
+                table_value[9 * (16 * c1 + c2) +: 9] = 9'(256 - 2 * t1 + ((t1 * t2) >>> 6));
             end
         end
         return table_value;
     endfunction
 
-    localparam level16_table_t LEVEL16_TABLE = level16_table();
-    localparam level64_table_t LEVEL64_TABLE = level64_table();
+    localparam logic [143:0]  LEVEL16_TABLE = level16_table();
+    localparam logic [2303:0] LEVEL64_TABLE = level64_table();
 
     // -----------------------------------------------------------------------
     // A-priori RAMs
@@ -104,8 +102,8 @@ module soft_remap (
     logic [8:0]        ram_addr;
     logic [31:0]       ram_wdata;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [2:0][31:0]  ram_rdata;
-    logic [2:0][31:0]  ram_port1_rdata;
+    logic [31:0]       ram_rdata [3];
+    logic [31:0]       ram_port1_rdata [3];
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign apri_read = iss_valid & ~iss_pilot & ~iss_first_pass;
@@ -204,11 +202,12 @@ module soft_remap (
     // Read capture and codes
     // -----------------------------------------------------------------------
 
-    logic [2:0][29:0]        apri_word;
+    // A code word holds slot i in bits [4 i + 3 : 4 i]
+    logic [29:0]             apri_word [3];
     logic [29:0]             apri_selected;
-    logic [SLOTS-1:0][3:0]   apri_codes;
-    logic [SLOTS-1:0][3:0]   pilot_codes;
-    logic [9:2][SLOTS-1:0][3:0] code_line;
+    logic [4*SLOTS-1:0]      apri_codes;
+    logic [4*SLOTS-1:0]      pilot_codes;
+    logic [4*SLOTS-1:0]      code_line [2:9];
 
     always_ff @(posedge clk) begin
         for (int m = 0; m < 3; m++) begin
@@ -220,11 +219,11 @@ module soft_remap (
 
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-            apri_codes[slot]  = llr_code(6'(signed'(apri_selected[5 * slot +: 5])));
-            pilot_codes[slot] = 4'd0;
+            apri_codes[4 * slot +: 4] = llr_code(6'(signed'(apri_selected[5 * slot +: 5])));
         end
-        pilot_codes[0] = {pilot_sign1[0], 3'd6};
-        pilot_codes[3] = {pilot_sign1[1], 3'd6};
+        pilot_codes        = '0;
+        pilot_codes[3:0]   = {pilot_sign1[0], 3'd6};
+        pilot_codes[15:12] = {pilot_sign1[1], 3'd6};
     end
 
     // A pilot enters as a certain 4-QAM symbol, so S = 64 p and w = 64 fall
@@ -241,8 +240,8 @@ module soft_remap (
     // -----------------------------------------------------------------------
 
     logic                    use_llr;
-    logic [SLOTS-1:0][3:0]   codes;
-    logic [SLOTS-1:0][2:0]   weight_candidates;
+    logic [3:0]              codes [SLOTS];
+    logic [2:0]              weight_candidates [SLOTS];
     logic [1:0]              modulation;
     logic [2:0]              pair_minimum [3];
     logic [2:0]              weight_minimum;
@@ -260,7 +259,7 @@ module soft_remap (
 
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-            codes[slot] = use_llr ? llr_code(llr_cell[6 * slot +: 6]) : code_line[9][slot];
+            codes[slot] = use_llr ? llr_code(llr_cell[6 * slot +: 6]) : code_line[9][4 * slot +: 4];
         end
     end
 
@@ -292,12 +291,12 @@ module soft_remap (
                 level_q = 9'd64;
             end
             2'd1: begin
-                level_i = LEVEL16_TABLE[codes[1]];
-                level_q = LEVEL16_TABLE[codes[4]];
+                level_i = LEVEL16_TABLE[9 * codes[1] +: 9];
+                level_q = LEVEL16_TABLE[9 * codes[4] +: 9];
             end
             default: begin
-                level_i = LEVEL64_TABLE[{codes[1], codes[2]}];
-                level_q = LEVEL64_TABLE[{codes[4], codes[5]}];
+                level_i = LEVEL64_TABLE[9 * {codes[1], codes[2]} +: 9];
+                level_q = LEVEL64_TABLE[9 * {codes[4], codes[5]} +: 9];
             end
         endcase
     end
@@ -342,7 +341,7 @@ module soft_remap (
         if (level_valid) begin
             cnt_s_i <= 10'(product_i >>> 6);
             cnt_s_q <= 10'(product_q >>> 6);
-            cnt_w   <= SOFT_MAGNITUDE[weight_magnitude];
+            cnt_w   <= SOFT_MAGNITUDE[7 * weight_magnitude +: 7];
         end
     end
 
