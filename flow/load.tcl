@@ -1,0 +1,105 @@
+# ==========================================================================
+# load.tcl : views, constraints and checks shared by the stages
+# ==========================================================================
+
+source flow/settings.tcl
+
+set build    $::env(BUILD)
+set platform /opt/orfs/flow/platforms/sky130hd
+set cell_lib /opt/pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set_thread_count $::env(THREADS)
+
+# Stop the stage with a line that CI and the logs can find.
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+# The SRAM has a typical view only, so both corners read a copy of it, and
+# the SDC derates it.
+proc read_views {} {
+    global platform cell_lib build sram_master
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $build/kit/$sram_master.lef
+
+    define_corners ss ff
+    read_liberty -corner ss $cell_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+    read_liberty -corner ss $build/kit/${sram_master}_ss.lib
+    read_liberty -corner ff $cell_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    read_liberty -corner ff $build/kit/${sram_master}_ff.lib
+}
+
+# ==========================================================================
+# Constraints
+# ==========================================================================
+
+# A constraint that names nothing is a warning in OpenSTA. Here it stops the
+# stage, and so does any other warning or error the SDC gives.
+proc read_constraints {{sdc constraints/teds_demod_func.sdc}} {
+    global platform
+    tee -quiet -variable messages "read_sdc $sdc"
+    puts $messages
+    foreach line [split $messages "\n"] {
+        if {[regexp {(WARNING|ERROR|Warning|Error)} $line]} {
+            fail "$sdc: $line"
+        }
+    }
+
+    source $platform/setRC.tcl
+    set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+}
+
+# The seven single-port SRAMs have their port-1 clock tied low in the RTL
+# wrapper, which check_setup lists as unclocked register pins. That list is
+# passed when it holds nothing else; every other finding stops the stage.
+proc check_constraints {} {
+    tee -quiet -variable messages "check_setup -verbose"
+    set findings {}
+    set heading ""
+    foreach line [split $messages "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {![string match " *" $line]} {
+            set heading $line
+            continue
+        }
+        if {[string match "*unclocked register*" $heading] && [string match "*u_macro/clk1" [string trim $line]]} {
+            continue
+        }
+        lappend findings "$heading [string trim $line]"
+    }
+    if {[llength $findings]} {
+        puts $messages
+        fail "check_setup: [llength $findings] findings, e.g. [lindex $findings 0]"
+    }
+    puts "check_setup clean apart from tied SRAM port-1 clocks"
+}
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+proc load_stage {name} {
+    global build
+    read_views
+    read_db $build/$name.odb
+    read_constraints
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+}
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
