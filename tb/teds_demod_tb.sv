@@ -797,6 +797,8 @@ module teds_demod_tb;
         end
 
         // Abort handshake
+        if (llr_abort && dec_state != DEC_ABORT)
+            core_abort_request = 1'b1;
         if (dec_state == DEC_ABORT) begin
             if (nx_ack) begin
                 if (!llr_abort) begin
@@ -1776,7 +1778,6 @@ module teds_demod_tb;
     // Core reset alone in mid-traffic
     task automatic test_core_reset();
         logic [31:0] value;
-        int          start;
         int          want_phase;
         linger_max    = 6;
         ack_delay_max = 12;
@@ -1799,8 +1800,7 @@ module teds_demod_tb;
 
         // During a load, the next slot offered from inside the reset
         offer(make_slot(CASE_M0_B1));
-        start = slots_started;
-        wait_started(start, "core reset during a load");
+        wait_started(slots_started + 1, "core reset during a load");
         settle(150);
         core_reset_begin();
         @(posedge clk);
@@ -1907,7 +1907,7 @@ module teds_demod_tb;
 
     // Minimum-length resets swept over the clock-crossing transfers
     task automatic prime_status();
-        offer(make_dropped(CASE_M0_B0, 0, 1, OUTCOME_COUNT));
+        offer(make_dropped(CASE_M0_B0, 0, 1, shadow_enable[0] ? OUTCOME_COUNT : OUTCOME_DISABLED));
         offer(make_frame_word());
         wait_idle("status setup");
     endtask
