@@ -118,8 +118,9 @@ in order ``d``.
 ------------------
 
 ``apri_ready`` is high from one edge after the last anchor write of a pass
-until the ``apri_last`` transfer, and while ``llr_abort`` is high. It is low
-otherwise. Words of a continue sequence are stored for data cells 0, 1, ... in
+until the ``apri_last`` transfer, and while ``llr_abort`` is high after the
+core has left reset. It is low otherwise, and always low while the core is in
+reset. Words of a continue sequence are stored for data cells 0, 1, ... in
 order.
 
 3.4 AXI4-Lite
@@ -149,7 +150,7 @@ The register map is in the next table. Fields not listed read 0.
    0x00     ``ID``           31:0    RO        0x7ED5_0100  block identifier and revision
    0x04     ``CARRIER_EN``   3:0     RW        0            slot accepted for carrier ``c`` when bit ``c`` is set
    0x08     ``STATUS``       0       RO        0            ``BUSY``: a slot is held
-   ..                        1       W1C       0            ``SLOT_DONE``: a slot ended normally
+   ..                        1       W1C       0            ``SLOT_DONE``: a slot ended without error
    ..                        2       W1C       0            ``DROP_DISABLED``: slot dropped, carrier disabled
    ..                        3       W1C       0            ``DROP_COUNT_ERR``: slot dropped, wrong cell count
    ..                        4       W1C       0            ``APRI_ERR``: upload of the wrong length
@@ -170,7 +171,9 @@ The register map is in the next table. Fields not listed read 0.
 
 ``BUSY`` is high from the first cell of a slot, a dropped one included, until
 the slot ends. A slot for a disabled carrier sets ``DROP_DISABLED`` alone,
-whatever its length. ``STATUS`` bits 0 to 6 and ``DROP_COUNT`` are core-owned. They are cleared by
+whatever its length. An upload error sets ``APRI_ERR`` and not ``SLOT_DONE``.
+``FRAME_ERR`` does not count in ``DROP_COUNT``. ``STATUS`` bits 0 to 6 and
+``DROP_COUNT`` are core-owned. They are cleared by
 a core reset and read as their reset values while the core is in reset.
 ``irq`` is high while any ``STATUS`` bit 5:1 is set with its ``IRQ_EN`` bit.
 
@@ -194,5 +197,5 @@ next table.
    ``CARRIER_CFG`` written during a slot                  Takes effect at the next slot of that carrier
    ``apri_abort_ack`` while ``llr_abort`` is low          Ignored
    AXI reset during a slot                                The slot completes with its copied configuration
-   Core reset during an AXI transfer                      The transfer completes, core-owned fields read 0
+   Core reset during an AXI transfer                      The transfer completes, core-owned fields read their reset values
    =====================================================  =============================================================
