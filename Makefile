@@ -8,7 +8,7 @@ FLOW        := $(MAKE) -C flow THREADS=$(THREADS)
 PLACED      := build/flow/3_1_place_global.odb
 
 .PHONY: all model-check vectors doppler bench mutants function synth floorplan place_global place \
-        early check-floorplan check-floorplan-bad ci clean
+        early check-floorplan check-floorplan-bad ci clean layout-png
 
 all: place
 
@@ -64,3 +64,16 @@ ci:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# ==========================================================================
+# Layout picture
+# ==========================================================================
+
+LAYOUT_DB ?= $(PLACED)
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+              $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+              $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+layout-png:
+	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_DEF=build/layout.def openroad -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -zz -r scripts/layout_png.py -rd layout=build/layout.def -rd png=runs/layout_placed.png -rd lefs="$(LAYOUT_LEFS)"
