@@ -505,6 +505,8 @@ module pass_seq (
     // apri_ready right after apri_last, which a registered valid would show
     // one cycle too late.
     logic core_live;
+    logic fe_ready_flop;
+    logic apri_ready_flop;
     logic llr_abort_next;
     logic fe_open;
     logic fe_pause;
@@ -518,17 +520,23 @@ module pass_seq (
 
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
-            core_live  <= 1'b0;
-            llr_abort  <= 1'b1;
-            fe_ready   <= 1'b0;
-            apri_ready <= 1'b0;
+            core_live       <= 1'b0;
+            llr_abort       <= 1'b1;
+            fe_ready_flop   <= 1'b0;
+            apri_ready_flop <= 1'b0;
         end else begin
-            core_live  <= 1'b1;
-            llr_abort  <= llr_abort_next;
-            fe_ready   <= fe_open && !(fe_valid && fe_ready && fe_pause);
-            apri_ready <= llr_abort_next || (state_next == UPLOAD && !(apri_valid && apri_ready && apri_last));
+            core_live       <= 1'b1;
+            llr_abort       <= llr_abort_next;
+            fe_ready_flop   <= fe_open && !(fe_valid && fe_ready && fe_pause);
+            apri_ready_flop <= llr_abort_next || (state_next == UPLOAD && !(apri_valid && apri_ready && apri_last));
         end
     end
+
+    // A ready flop cleared with the core would still be high at the edge where
+    // the core enters reset, so the port also closes on the synchronized reset
+    // itself, one edge earlier. The gate follows the last synchronizer stage.
+    assign fe_ready   = fe_ready_flop & rst_n_sync;
+    assign apri_ready = apri_ready_flop & rst_n_sync;
 
     // =======================================================================
     // Status

@@ -1422,6 +1422,7 @@ module teds_demod_tb;
         bit          jitter;
         logic [31:0] irq_old;
         logic [31:0] expected;
+        real         write_time;
         traffic_running = 1'b1;
         while (traffic_on) begin
             if (axi_cancel) begin
@@ -1458,12 +1459,17 @@ module teds_demod_tb;
                         aclk_tick();
                     repeat (2) aclk_tick();
                     #(drive_delay);
+                    // Take the write's accept time as soon as it returns, because the
+                    // main thread may start its own write while this read is pending.
                     fork
-                        axi_write(ADDR_IRQ_EN, irq_value, 4'hF, done);
+                        begin
+                            axi_write(ADDR_IRQ_EN, irq_value, 4'hF, done);
+                            write_time = write_accept_time;
+                        end
                         axi_read(ADDR_IRQ_EN, value2, done2);
                     join
                     axi_jitter = jitter;
-                    expected = read_accept_time >= write_accept_time ? irq_value : irq_old;
+                    expected = read_accept_time >= write_time ? irq_value : irq_old;
                     if (done && done2 && value2 !== expected)
                         fail($sformatf("IRQ_EN written and read together reads 0x%08h, expected 0x%08h", value2, expected));
                 end
