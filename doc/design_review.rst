@@ -21,19 +21,19 @@ the fix, and the test or run that covers it.
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
    No.   Failing case                                Severity  Fix                                                         Covered by                                          State
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
-   R1    An internal AXI clock divider restarts      high      No divider. ``aclk_phase`` from the chip's divider is       Bench run ``reset_phase`` (``rst_n`` released in    run written
+   R1    An internal AXI clock divider restarts      high      No divider. ``aclk_phase`` from the chip's divider is       Bench run ``core_reset`` (``rst_n`` released in     run passes
          one ``clk`` cycle off the chip's after a              registered once and enables ``u_aclk_gate``. Port budget    each phase, AXI access in the first ``aclk``
          core reset, so every AXI path loses 12 ns             6.0 ns.                                                     cycle after); sign-off timing of ``s_axi_``
-   R2    A core reset drops ``s_axi_bvalid``         high      ``rst_n`` resets the core only and ``s_axi_aresetn`` the    Bench run ``reset_core`` (B and R responses
-         before ``s_axi_bready`` and the master                AXI side only. ``aclk`` keeps running. Core status reads    pending through a core reset)                       run written
+   R2    A core reset drops ``s_axi_bvalid``         high      ``rst_n`` resets the core only and ``s_axi_aresetn`` the    Bench run ``core_reset`` (B and R responses
+         before ``s_axi_bready`` and the master                AXI side only. ``aclk`` keeps running. Core status reads    pending through a core reset)                       run passes
          hangs                                                 as reset while the core is in reset.
-   R3    A registered ``llr_ready`` repeats a        high      Source-side ready inputs drive the output load enables      Bench run ``backpressure``; scan shift              bench run written; scan simulation
+   R3    A registered ``llr_ready`` repeats a        high      Source-side ready inputs drive the output load enables      Bench run ``backpressure``; scan shift              bench run passes; scan simulation
          transfer; a port flop on ``scan_en``                  directly. Sink-side ready outputs are registered with a     simulation of every chain                           not yet written
          shifts away                                           one-entry skid buffer. ``scan_en`` and ``test_mode`` are
                                                                not registered.
-   R4    Pilot symbols need two anchor writes a      high      Pilot cells at half rate (``fe_ready`` low in the cycle     Bench checks of the load schedule with the front    run written
-         cycle on the only write port                          after a pilot transfer). 150 kHz load in 1,776 cycles.      end always valid, every bandwidth
-   R5    After an AXI reset alone a slot is taken    medium    Carrier enables cleared by reset. A slot for a disabled     Bench runs ``drops`` and ``reset_axi`` (slot in     run written
+   R4    Pilot symbols need two anchor writes a      high      Pilot cells at half rate (``fe_ready`` low in the cycle     Bench checks of the load schedule with the front    checks pass
+         cycle on the only write port                          after a pilot transfer). 150 kHz load in 1,776 cycles.      end always valid, in every run
+   R5    After an AXI reset alone a slot is taken    medium    Carrier enables cleared by reset. A slot for a disabled     Bench runs ``drops`` and ``axi_reset`` (slot in     runs pass 
          with default configuration; ``fe_ready``              carrier or with a wrong cell count is consumed and          the first cycle after each reset)
          rises before the register file is out of              dropped with status. ``fe_ready`` low until both domains
          reset                                                 are out of reset.
@@ -42,7 +42,7 @@ the fix, and the test or run that covers it.
          18.5 Hz Doppler
    R7    Flop and SRAM read figures too kind to      medium    Budget restated from Liberty (9.9 ns of logic, 4.0 ns       Placed timing at ss with scan flops, clock gates,   run recorded in runs/
          the stage budget                                      after an SRAM read).                                        OCV and uncertainty
-   R8    About 100 AXI pins against the south row    high      South row from 70 um. AXI pins in the open span east of     Floorplan check script in CI; global placement      floorplan check written; routed run
+   R8    About 100 AXI pins against the south row    high      South row from 70 um. AXI pins in the open span east of     Floorplan check script in CI; global placement      floorplan check passes; global route
          of macros, which block met1 to met4                   the row on met2 and met4. 8-bit AXI address. Scan pins on   congestion
                                                                the west edge. 10 um die margin north and south.                                                                not yet made
    R9    The clock trunk cannot run east on met4,    medium    Trunk north on met4 and east on met3, ``clkbuf_16`` every   Insertion-delay and skew script over every          not yet written
@@ -52,13 +52,13 @@ the fix, and the test or run that covers it.
          in time, fixed-centre extrapolation moves             estimate and each region's mean residual is added to its    vectors of passes 2 to 4
          exact edge anchors to symbols -2.6 and                own anchor (Slot Demodulator Datasheet, sections 3.7 and
          35.4                                                  3.8).
-   S2    With two passes the block and the decoder   high      Every pass, the last included, is answered by a sequence    Bench runs ``stop`` and ``workload`` (final         run written
+   S2    With two passes the block and the decoder   high      Every pass, the last included, is answered by a sequence    Bench runs ``stop`` and ``workload`` (final         runs pass 
          can disagree on whether an upload follows             ending in ``apri_last``. ``apri_stop`` is read on that      one-word stop)
          the last pass, and both hang                          word, and a stop may be one word.
-   S3    A core reset alone during an upload         high      ``llr_abort`` is held from core reset until the decoder     Bench run ``reset_core`` (reset during an upload    run written
+   S3    A core reset alone during an upload         high      ``llr_abort`` is held from core reset until the decoder     Bench run ``core_reset`` (reset during an upload    run passes
          leaves the decoder's remaining words to be            asserts ``apri_abort_ack``. Until then a-priori words are   and during LLR output, then a good slot)
          taken as the next slot's a-priori LLRs                discarded and no slot is accepted.
-   S4    An asynchronous reset assertion clears      medium    Both resets are asserted and released synchronously by      Bench run ``reset_min`` (reset edge swept over      run written
+   S4    An asynchronous reset assertion clears      medium    Both resets are asserted and released synchronously by      Bench run ``reset_sweep`` (reset edge swept over    run passes
          register-file flops at different times                their synchronizers, so a domain clears at one edge and     the cycles of a transfer); sign-off timing, in
          while the core samples them                           every reset path is timed as data.                          which reset paths are ordinary timed paths
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

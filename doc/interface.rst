@@ -9,8 +9,10 @@ teds_demod: Interface Datasheet
 1. Ports
 ========
 
-Every output comes from a flop. Every input reaches a flop through at most a
-buffer, with three exceptions. The ready inputs of the interfaces on which the
+Every output comes from a flop, except that ``fe_ready`` and ``apri_ready``
+are their flops gated by the core's synchronized reset, so that they are low
+from the edge at which the core enters reset. Every input reaches a flop
+through at most a buffer, with three exceptions. The ready inputs of the interfaces on which the
 block is the source (``llr_ready``, ``s_axi_bready``, ``s_axi_rready``) drive
 the load enables of their output flops. ``scan_en`` and ``test_mode`` drive the
 scan network. ``fe_valid``, ``fe_first``, ``fe_last``, ``apri_valid`` and
@@ -86,7 +88,11 @@ state. In ``test_mode`` the synchronizers are bypassed.
    ``s_axi_aresetn``  ``aclk``    4 aclk cycles    AXI interface and register file
    =================  ==========  ===============  ======================================================
 
-A core reset does not touch the register file or an AXI transfer in flight.
+A domain is in reset at every edge at which its second synchronizer stage
+holds the reset, so a reset pin first sampled low at edge ``e`` puts the domain
+in reset at edge ``e + 2``. A transfer at edge ``e + 1`` may be taken and then
+lost. A core reset does not touch the register file or an AXI transfer in
+flight.
 Core-owned status fields read as their reset values from the edge at which the
 core enters reset until it leaves it. An AXI reset does not disturb a slot in
 progress, because the configuration was copied at slot start. It clears the
@@ -144,30 +150,30 @@ The register map is in the next table. Fields not listed read 0.
 
 .. table:: Register map
 
-   =======  ===============  ======  ========  ===========  ===========================================================
-   Address  Name             Bits    Access    Reset        Function
-   =======  ===============  ======  ========  ===========  ===========================================================
-   0x00     ``ID``           31:0    RO        0x7ED5_0100  block identifier and revision
-   0x04     ``CARRIER_EN``   3:0     RW        0            slot accepted for carrier ``c`` when bit ``c`` is set
-   0x08     ``STATUS``       0       RO        0            ``BUSY``: a slot is held
-   ..                        1       W1C       0            ``SLOT_DONE``: a slot ended without error
-   ..                        2       W1C       0            ``DROP_DISABLED``: slot dropped, carrier disabled
-   ..                        3       W1C       0            ``DROP_COUNT_ERR``: slot dropped, wrong cell count
-   ..                        4       W1C       0            ``APRI_ERR``: upload of the wrong length
-   ..                        5       W1C       0            ``FRAME_ERR``: idle transfer without ``fe_first``
-   ..                        6       RO        1            ``ABORT``: ``llr_abort`` is high
-   0x0C     ``IRQ_EN``       5:1     RW        0            interrupt enable for ``STATUS`` bits 5:1
-   0x10     ``DROP_COUNT``   15:0    RO        0            dropped slots, saturating at 65,535
-   0x14     ``WEIGHT_FLOOR`` 15:0    RW        16           smallest weight sum that updates an anchor
-   0x20     ``CARRIER_CFG0`` 1:0     RW        0            bandwidth code (Slot Demodulator Datasheet, section 2.1)
-   ..                        3:2     RW        0            modulation code (Slot Demodulator Datasheet, section 2.3)
-   ..                        5:4     RW        0            number of passes minus one
-   ..                        15:8    RW        0            ``SCALE`` of the noise scaling
-   ..                        20:16   RW        0            ``SHIFT`` of the noise scaling
-   0x24     ``CARRIER_CFG1``  --     RW        0            as ``CARRIER_CFG0``, carrier 1
-   0x28     ``CARRIER_CFG2``  --     RW        0            as ``CARRIER_CFG0``, carrier 2
-   0x2C     ``CARRIER_CFG3``  --     RW        0            as ``CARRIER_CFG0``, carrier 3
-   =======  ===============  ======  ========  ===========  ===========================================================
+   =======  ================  =====  ======  ===========  =========================================================
+   Address  Name              Bits   Access  Reset        Function
+   =======  ================  =====  ======  ===========  =========================================================
+   0x00     ``ID``            31:0   RO      0x7ED5_0100  block identifier and revision
+   0x04     ``CARRIER_EN``    3:0    RW      0            slot accepted for carrier ``c`` when bit ``c`` is set
+   0x08     ``STATUS``        0      RO      0            ``BUSY``: a slot is held
+   0x08                       1      W1C     0            ``SLOT_DONE``: a slot ended without error
+   0x08                       2      W1C     0            ``DROP_DISABLED``: slot dropped, carrier disabled
+   0x08                       3      W1C     0            ``DROP_COUNT_ERR``: slot dropped, wrong cell count
+   0x08                       4      W1C     0            ``APRI_ERR``: upload of the wrong length
+   0x08                       5      W1C     0            ``FRAME_ERR``: idle transfer without ``fe_first``
+   0x08                       6      RO      1            ``ABORT``: ``llr_abort`` is high
+   0x0C     ``IRQ_EN``        5:1    RW      0            interrupt enable for ``STATUS`` bits 5:1
+   0x10     ``DROP_COUNT``    15:0   RO      0            dropped slots, saturating at 65,535
+   0x14     ``WEIGHT_FLOOR``  15:0   RW      16           smallest weight sum that updates an anchor
+   0x20     ``CARRIER_CFG0``  1:0    RW      0            bandwidth code (Slot Demodulator Datasheet, section 2.1)
+   0x20                       3:2    RW      0            modulation code (Slot Demodulator Datasheet, section 2.3)
+   0x20                       5:4    RW      0            number of passes minus one
+   0x20                       15:8   RW      0            ``SCALE`` of the noise scaling
+   0x20                       20:16  RW      0            ``SHIFT`` of the noise scaling
+   0x24     ``CARRIER_CFG1``  --     RW      0            as ``CARRIER_CFG0``, carrier 1
+   0x28     ``CARRIER_CFG2``  --     RW      0            as ``CARRIER_CFG0``, carrier 2
+   0x2C     ``CARRIER_CFG3``  --     RW      0            as ``CARRIER_CFG0``, carrier 3
+   =======  ================  =====  ======  ===========  =========================================================
 
 ``BUSY`` is high from the first cell of a slot, a dropped one included, until
 the slot ends. A slot for a disabled carrier sets ``DROP_DISABLED`` alone,
