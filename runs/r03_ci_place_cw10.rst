@@ -34,3 +34,18 @@ The bench of that commit had one run. The mutant bar for control logic was
 missed by one mutant. The twelve-run bench that followed (commit 7922d85)
 failed on three faults of the register file's AXI handshakes and resets,
 which are being fixed at their cause.
+
+3. Repeat
+=========
+
+The same command from a clean clone of commit 936a52a, with the twelve-run
+bench, passed every step in about 30 minutes:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 58 s
+   PASS  mutants      2 of 2 items passed, 158 s
+   --- early passed
+   --- floorplan passed
+   --- floorplan_bad passed
+   ci: 6 passed, 0 failed
