@@ -8,7 +8,9 @@ FLOW        := $(MAKE) -C flow THREADS=$(THREADS)
 PLACED      := build/flow/3_1_place_global.odb
 
 .PHONY: all model-check vectors doppler bench mutants function synth floorplan place_global place \
-        early check-floorplan check-floorplan-bad ci clean layout-png
+        cts route final gds check-clock-tree check-clock-tree-final check-clock-tree-bad \
+        early check-floorplan check-floorplan-bad ci clean layout-png signoff signoff-report own-checks \
+        views view-gds view-lef view-lib view-netlist view-spef view-sdc
 
 all: place
 
@@ -37,13 +39,13 @@ mutants:
 	signoff run $(SIGNOFF_CFG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 # ==========================================================================
 # Flow stages
 # ==========================================================================
 
-synth floorplan place:
+synth floorplan place cts route final gds check-clock-tree check-clock-tree-final check-clock-tree-bad:
 	$(FLOW) $@
 
 place_global:
@@ -69,11 +71,162 @@ clean:
 # Layout picture
 # ==========================================================================
 
-LAYOUT_DB ?= $(PLACED)
+LAYOUT_DB  ?= $(PLACED)
+LAYOUT_PNG ?= runs/layout_placed.png
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 layout-png:
 	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_DEF=build/layout.def openroad -no_init -no_splash -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_png.py -rd layout=build/layout.def -rd png=runs/layout_placed.png -rd lefs="$(LAYOUT_LEFS)"
+	klayout -zz -r scripts/layout_png.py -rd layout=build/layout.def -rd png=$(LAYOUT_PNG) -rd lefs="$(LAYOUT_LEFS)"
+
+# ==========================================================================
+# Own checks
+# ==========================================================================
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad hold-buffers hold-buffers-bad netlist-placed
+
+PDK_ROOT       ?= /opt/pdk
+CHECKS         ?= build/checks
+NETLIST        ?= build/flow/final.v
+HOLD_DB        ?= build/flow/final.odb
+HOLD_LIMIT_PCT ?= 8
+FLOW_BUILD     ?= build/flow
+PLACED_DETAIL  ?= $(FLOW_BUILD)/3_3_place_detail.odb
+CELL_VERILOG   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_VERILOG   := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_COPY      := $(CHECKS)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+# own_check NAME, LOG, COMMAND: passes on exit 0 with the check's PASS line.
+# A run that ends without a verdict (a crash, a missing tool) is a FAIL.
+define own_check
+	@mkdir -p $(dir $(2))
+	@$(3) > $(2) 2>&1; status=$$?; grep -v '^\[INFO' $(2); \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS $(1):' $(2); then \
+	  grep -q '^FAIL' $(2) || echo "FAIL $(1): ended with code $$status and no verdict, see $(2)"; exit 1; \
+	fi
+endef
+
+# own_check_bad NAME, LOG, COMMAND, PATTERN: passes only when the check fails
+# with a FAIL line that matches PATTERN, which names the planted fault.
+define own_check_bad
+	@mkdir -p $(dir $(2))
+	@if $(3) > $(2) 2>&1; then \
+	  grep -v '^\[INFO' $(2); echo "FAIL $(1)-bad: the check passed a broken input"; exit 1; \
+	fi
+	@grep -E '$(4)' $(2) || { grep -v '^\[INFO' $(2); echo "FAIL $(1)-bad: the check failed, but not on the planted fault"; exit 1; }
+	@echo "PASS $(1)-bad: the check failed on the broken input"
+endef
+
+# Netlist of the detailed placement, for use before the final netlist exists
+netlist-placed:
+	@mkdir -p $(CHECKS)
+	BUILD=$(FLOW_BUILD) THREADS=1 DATABASE=$(PLACED_DETAIL) NETLIST=$(CHECKS)/placed.v \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/write_netlist.tcl
+
+# Scan shift
+SCAN_SHIFT = python3 scripts/scan_shift.py --cells $(CELL_VERILOG) \
+             --stub tb/sram_shift_stub.sv --bench tb/scan_shift_tb.sv
+
+scan-shift:
+	$(call own_check,scan-shift,$(CHECKS)/scan_shift/check.log,$(SCAN_SHIFT) --netlist $(NETLIST) --work $(CHECKS)/scan_shift)
+
+scan-shift-bad:
+	@mkdir -p $(CHECKS)/scan_shift_bad
+	@python3 tests/cases/scan_shift_bad.py $(NETLIST) $(CHECKS)/scan_shift_bad/netlist.v \
+	  || { echo "FAIL scan-shift-bad: no broken copy of $(NETLIST)"; exit 1; }
+	$(call own_check_bad,scan-shift,$(CHECKS)/scan_shift_bad/check.log,$(SCAN_SHIFT) --netlist $(CHECKS)/scan_shift_bad/netlist.v --work $(CHECKS)/scan_shift_bad,^FAIL scan-shift: (chain|the chains))
+
+# Four-state RTL run
+# The kit's SRAM model uses mem before declaring it, which Icarus rejects.
+# The run-time copy declares it first and turns off the per-access messages.
+$(SRAM_COPY): $(wildcard $(SRAM_VERILOG))
+	@test -f $(SRAM_VERILOG) || { echo "FAIL four-state: no SRAM model $(SRAM_VERILOG)"; exit 1; }
+	@mkdir -p $(@D)
+	{ echo "// Generated by the root Makefile from the PDK's $(notdir $(SRAM_VERILOG))"; \
+	  sed -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+	      -e '/^  reg  csb0_reg;/i\  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
+	      -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(SRAM_VERILOG); } > $@
+	@grep -q '^  reg \[DATA_WIDTH-1:0\] mem' $@ || { rm -f $@; echo "FAIL four-state: the SRAM model copy has no early mem declaration"; exit 1; }
+
+FOUR_STATE = python3 scripts/four_state.py --cells $(CELL_VERILOG) --sram $(SRAM_COPY) --bench tb/four_state_tb.sv
+
+four-state: $(SRAM_COPY)
+	$(call own_check,four-state,$(CHECKS)/four_state/check.log,$(FOUR_STATE) --work $(CHECKS)/four_state)
+
+four-state-bad: $(SRAM_COPY)
+	$(call own_check_bad,four-state,$(CHECKS)/four_state_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/four_state_bad --patch tests/cases/four_state_bad.patch,^FAIL four-state: [a-z_]+ is [xz])
+
+# Hold-buffer area
+HOLD_BUFFERS = HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl
+
+hold-buffers:
+	$(call own_check,hold-buffers,$(CHECKS)/hold_buffers/check.log,DATABASE=$(HOLD_DB) $(HOLD_BUFFERS))
+
+hold-buffers-bad:
+	@mkdir -p $(CHECKS)/hold_buffers_bad
+	@rm -f $(CHECKS)/hold_buffers_bad/padded.odb
+	@SOURCE_DATABASE=$(HOLD_DB) BAD_DATABASE=$(CHECKS)/hold_buffers_bad/padded.odb \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/hold_buffers_bad.tcl > $(CHECKS)/hold_buffers_bad/pad.log 2>&1 \
+	  && test -f $(CHECKS)/hold_buffers_bad/padded.odb \
+	  || { cat $(CHECKS)/hold_buffers_bad/pad.log; echo "FAIL hold-buffers-bad: no padded copy of $(HOLD_DB)"; exit 1; }
+	$(call own_check_bad,hold-buffers,$(CHECKS)/hold_buffers_bad/check.log,DATABASE=$(CHECKS)/hold_buffers_bad/padded.odb $(HOLD_BUFFERS),^FAIL hold-buffers: hold buffers are)
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Each view is written from the routed database, and each Liberty corner in
+# an OpenROAD session of its own.
+VIEWS     := build/flow/views
+VIEW_RUN   = BUILD=build/flow THREADS=$(THREADS) VIEW=$(1) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl
+
+view-gds: gds
+	@mkdir -p $(VIEWS)
+	cp build/flow/final.gds $(VIEWS)/teds_demod.gds
+
+view-lef: final
+	$(call VIEW_RUN,lef)
+
+view-lib: final
+	$(call VIEW_RUN,lib_ss)
+	$(call VIEW_RUN,lib_ff)
+
+view-netlist: final
+	$(call VIEW_RUN,netlist)
+
+view-spef: final
+	@mkdir -p $(VIEWS)
+	cp build/flow/final_ss.spef $(VIEWS)/teds_demod_ss.spef
+	cp build/flow/final_ff.spef $(VIEWS)/teds_demod_ff.spef
+
+view-sdc: final
+	$(call VIEW_RUN,sdc)
+	cp constraints/teds_demod_shift.sdc $(VIEWS)/teds_demod_shift.sdc
+
+views: view-gds view-lef view-lib view-netlist view-spef view-sdc
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# From a clean checkout: the flow to GDS, the full sign-off run in both
+# modes, and the project's own checks on the final database. Every step
+# runs, and the target fails if any of them failed.
+own-checks: final
+	@status=0; \
+	for check in check-clock-tree-final check-clock-tree-bad scan-shift scan-shift-bad four-state four-state-bad \
+	             hold-buffers hold-buffers-bad check-floorplan check-floorplan-bad; do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "MISS $$check"; status=1; }; \
+	done; exit $$status
+
+signoff-report: gds
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out build/signoff/full
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-report THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory views THREADS=$(THREADS) || status=1; \
+	exit $$status

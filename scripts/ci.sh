@@ -52,5 +52,16 @@ step early make early THREADS=8
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad
 
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# The chains are stitched at global placement, so the scan shift simulation
+# runs on that netlist here and on the final one in make signoff.
+step four_state make four-state
+step four_state_bad make four-state-bad
+step netlist_placed make netlist-placed PLACED_DETAIL=build/flow/3_1_place_global.odb
+step scan_shift make scan-shift NETLIST=build/checks/placed.v
+step scan_shift_bad make scan-shift-bad NETLIST=build/checks/placed.v
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

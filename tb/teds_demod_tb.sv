@@ -1676,6 +1676,19 @@ module teds_demod_tb;
         reg_write(ADDR_STATUS, ST_DROP_DISABLED);
         check_status("after clearing DROP_DISABLED");
 
+        // Disabled carrier, wrong lengths
+        // A single word carries both fe_first and fe_last, and its cell count
+        // is wrong too, yet only DROP_DISABLED may be set.
+        offer(make_dropped(CASE_M0_B0, 2, 1, OUTCOME_DISABLED));
+        wait_idle("one-word slot for a disabled carrier");
+        check_status("after a one-word slot for a disabled carrier");
+        reg_write(ADDR_STATUS, ST_DROP_DISABLED);
+        offer(make_dropped(CASE_M0_B0, 0, 275, OUTCOME_DISABLED));
+        wait_idle("long slot for a disabled carrier");
+        check_status("after a long slot for a disabled carrier");
+        reg_write(ADDR_STATUS, ST_DROP_DISABLED);
+        check_status("after clearing DROP_DISABLED again");
+
         // Wrong cell counts
         reg_write(ADDR_IRQ_EN, ST_STICKY);
         reg_write(ADDR_CARRIER_EN, 32'h1);
