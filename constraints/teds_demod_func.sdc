@@ -27,7 +27,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional mode: scan shift off, clock gates and reset synchronizers in use.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-
 # ==========================================================================
 # Environment
 # ==========================================================================

@@ -25,7 +25,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
-
 # ==========================================================================
 # Environment
 # ==========================================================================

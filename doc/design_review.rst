@@ -27,8 +27,8 @@ the fix, and the test or run that covers it.
    R2    A core reset drops ``s_axi_bvalid``         high      ``rst_n`` resets the core only and ``s_axi_aresetn`` the    Bench run ``core_reset`` (B and R responses
          before ``s_axi_bready`` and the master                AXI side only. ``aclk`` keeps running. Core status reads    pending through a core reset)                       run passes
          hangs                                                 as reset while the core is in reset.
-   R3    A registered ``llr_ready`` repeats a        high      Source-side ready inputs drive the output load enables      Bench run ``backpressure``; scan shift              bench run passes; scan simulation
-         transfer; a port flop on ``scan_en``                  directly. Sink-side ready outputs are registered with a     simulation of every chain                           not yet written
+   R3    A registered ``llr_ready`` repeats a        high      Source-side ready inputs drive the output load enables      Bench run ``backpressure``; scan shift              bench run passes; ``make scan-shift``
+         transfer; a port flop on ``scan_en``                  directly. Sink-side ready outputs are registered with a     simulation of every chain (``make scan-shift``)     passes on the placed netlist in CI
          shifts away                                           one-entry skid buffer. ``scan_en`` and ``test_mode`` are
                                                                not registered.
    R4    Pilot symbols need two anchor writes a      high      Pilot cells at half rate (``fe_ready`` low in the cycle     Bench checks of the load schedule with the front    checks pass
@@ -43,11 +43,11 @@ the fix, and the test or run that covers it.
    R7    Flop and SRAM read figures too kind to      medium    Budget restated from Liberty (9.9 ns of logic, 4.0 ns       Placed timing at ss with scan flops, clock gates,   run recorded in runs/
          the stage budget                                      after an SRAM read).                                        OCV and uncertainty
    R8    About 100 AXI pins against the south row    high      South row from 70 um. AXI pins in the open span east of     Floorplan check script in CI; global placement      floorplan check passes; global route
-         of macros, which block met1 to met4                   the row on met2 and met4. 8-bit AXI address. Scan pins on   congestion
-                                                               the west edge. 10 um die margin north and south.                                                                not yet made
-   R9    The clock trunk cannot run east on met4,    medium    Trunk north on met4 and east on met3, ``clkbuf_16`` every   Insertion-delay and skew script over every          not yet written
-         and 1.4 ns is too little for the far                  1.2 to 1.3 mm. 1.7 ns to the far corner and 1.3 ns local.   register and macro clock pin at every corner
-         corner
+         of macros, which block met1 to met4                   the row on met2 and met4. 8-bit AXI address. Scan pins on   congestion; global route of runs r06 and r07        overflows (r06, r07), not at the
+                                                               the west edge. 10 um die margin north and south.                                                                south-east corner alone
+   R9    The clock trunk cannot run east on met4,    medium    Trunk north on met4 and east on met3, ``clkbuf_16`` every   Insertion-delay and skew script over every          passes after the tree (3.08 ns, skew
+         and 1.4 ns is too little for the far                  1.5 mm, one leaf level under each tap (Slot Demodulator     register and macro clock pin at every corner        0.48 ns at ss, run r07)
+         corner                                                Datasheet, section 9.4).                                    (``make check-clock-tree``)
    S1    With data weight 0.1 and a channel linear   high      Sums accumulate the weighted residual of the pass's own     Model study row ``linear, w = 0.1``; bench          study run
          in time, fixed-centre extrapolation moves             estimate and each region's mean residual is added to its    vectors of passes 2 to 4
          exact edge anchors to symbols -2.6 and                own anchor (Slot Demodulator Datasheet, sections 3.7 and

@@ -473,13 +473,20 @@ which is why every port is registered at its pin.
 
 The outline is a rectangle of about 1.6:1, wide east-west, fixed at RTL freeze.
 Starting utilization is the standard-cell area of the scan netlist with taps
-over the core area outside the macros, and is 45%. The nine macros are
-683.1 um by 416.5 um each, 2.56 mm2 together, and they cover about three
-quarters of the core. With an estimated 0.40 mm2 of cells the core is
-2.56 + 0.40 / 0.45 = 3.45 mm2, about 2.40 mm by 1.50 mm. The die keeps at
-least 10 um outside the core on the north and south edges for the tie-off
-routes to the port-1 pins of the outer macro rows. The first synthesis
-replaces the cell estimate.
+over the core area outside the macros. The nine macros are 683.1 um by
+416.5 um each, 2.56 mm2 together. The plan counted 36,000 cells for 0.40 mm2
+and a starting utilization of 45%, which gives a core of
+2.56 + 0.40 / 0.45 = 3.45 mm2.
+
+The synthesized netlist has that area but 66,480 cells, so 1.8 times the
+pins and nets of the plan's estimate. The macro halos and the soft blockages
+of the narrow channels take a further sixth of the free area, so at 45% the
+placer packs cells to 63% of the area it may use. Global routing of that
+placement overflowed by 99,129 units on met1 to met4 (Run Table, run r06).
+The core is therefore sized at a starting utilization of 34%, and the die is
+2,477.6 um by 1,565.1 um (1.58:1). The die keeps at least 10 um outside the
+core on the north and south edges for the tie-off routes to the port-1 pins
+of the outer macro rows.
 
 9.2 Macro Placement
 -------------------
@@ -494,8 +501,8 @@ The macros follow the data flow from west to east, as the next table shows.
    North row, flush with the north core edge            ``u_grid_ram0``, ``1``, ``2`` from west to east     R0
    South row, flush with the south core edge, from      ``u_grid_ram3``, ``u_apri_ram0``, ``u_apri_ram1``   MX
    about 70 um east of the west edge
-   Centre band                                          ``u_anchor_ram``, ``u_sums_ram`` near the middle,   R0
-                                                        ``u_apri_ram2`` at the east end
+   Centre band, 60 um channels, 120 um from the east    ``u_anchor_ram``, ``u_sums_ram`` near the middle,   R0
+   core edge                                            ``u_apri_ram2`` at the east end
    ===================================================  =================================================  ===========
 
 The macros block met1 to met4, so every signal runs in the channels between
@@ -519,16 +526,23 @@ Signals route on met1 to met4. met5 carries the chip's power straps.
 The clock enters at the south-west corner and must reach the north-east macros
 and the east ports within 3.5 ns at ss, with a skew of 0.6 ns or less. A trunk
 of ``clkbuf_16`` stages runs north on met4 to the band and east along a band
-channel on met3, with a buffer every 1.2 to 1.3 mm. Taps feed the clock gates
-and the local trees. The budget is 1.7 ns to the far corner and 1.3 ns for the
-gate and two local buffer levels, 3.0 ns in all, or 3.15 ns with the 5% late
-derate. The decoder port registers sit within 0.2 mm of the trunk's east end,
-and the SRAM clock pins are balanced with the registers.
+channel on met3. A trunk stage costs at least 0.4 ns at ss however short it
+is, so the stages are 1.5 mm apart, and the east end is reached at about
+1.5 ns. Taps on the trunk each drive one level of ``clkbuf_8`` leaf buffers,
+one for each cluster of up to 32 registers, and the SRAM clock pins join the
+nearest leaf, so they are balanced with the registers. The pipeline clock gate
+is copied once for each cluster of up to 16 gated registers, and each copy
+acts as its cluster's leaf, so gated registers are no deeper than free ones.
+The AXI clock gate stays whole because the constraints name its pin. Early
+taps are padded with delay cells only where their earliest pin is more than
+0.35 ns before the latest.
 
 9.5 Power Grid
 --------------
 
-The grid uses met1 rails, met4 vertical straps and met5 horizontal straps. The
+The grid uses met1 rails, met4 vertical straps (1.6 um every 54.28 um) and met5
+horizontal straps (1.6 um every 27.2 um). The met4 straps and their via stacks
+are kept sparse because they take tracks from the channels. The
 met5 straps are the block's supply pins (``VPWR`` and ``VGND``), and the SRAM
 supplies (``vccd1`` and ``vssd1``) connect to the straps over them. Static IR
 drop is analysed with 4 mW for each SRAM against 3% per rail.

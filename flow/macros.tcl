@@ -82,10 +82,11 @@ foreach {pattern orient} $macro_south {
 # Centre band
 # ==========================================================================
 
-# Packed against the east core edge, so that the band's west end stays open
-# for the grid write path and the clock entry.
+# Packed towards the east, so that the band's west end stays open for the
+# grid write path and the clock entry. The column left at the east edge joins
+# the two channels beside the LLR and a-priori pins.
 set centre_y [snap_top [expr {($core_south + $core_north - $sram_height) / 2}]]
-set x [expr {$core_east - 3 * $sram_width - 2 * $centre_channel}]
+set x [expr {$core_east - $east_margin - 3 * $sram_width - 2 * $centre_channel}]
 foreach {pattern orient} $macro_centre {
     put_sram $pattern $x $centre_y $orient
     set x [expr {$x + $sram_width + $centre_channel}]

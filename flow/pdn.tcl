@@ -28,7 +28,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The met5 straps are the chip's power straps and the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 54.28 -offset 13.57
 add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

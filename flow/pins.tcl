@@ -77,7 +77,7 @@ set_io_pin_constraint -pin_names [ports {llr_*}] -region right:$llr_south-$llr_n
 set_io_pin_constraint -pin_names [ports {apri_*}] -region right:$apri_south-$apri_north
 set_io_pin_constraint -pin_names [ports {s_axi_* irq}] -region bottom:$axi_west-$axi_east
 
-place_pins -hor_layers met3 -ver_layers {met2 met4} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -min_distance 2 -min_distance_in_tracks
 
 # ==========================================================================
 # Check

@@ -1,14 +1,9 @@
 # ==========================================================================
-# resize.tcl : port buffers, electrical repair and setup sizing
+# resize.tcl : port buffers, tie cells, electrical repair and setup sizing
 # ==========================================================================
 
 source flow/load.tcl
 load_stage 3_1_place_global
-
-# The functional SDC holds the test controls constant, and repair skips
-# constant nets. Freed here, scan_en and test_mode get their buffer trees,
-# and the shift paths are repaired with the functional ones.
-unset_case_analysis [get_ports {test_mode scan_en}]
 
 estimate_parasitics -placement
 
@@ -30,10 +25,25 @@ foreach port {test_mode scan_en} {
 }
 
 # ==========================================================================
+# Tie cells
+# ==========================================================================
+
+# Repair leaves constant nets alone, so one tie cell would otherwise drive
+# tied SRAM pins across the die with a slow edge. Each load gets its own.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
+# ==========================================================================
 # Repair
 # ==========================================================================
 
+# Repair skips the nets that the functional SDC holds constant. Freed for
+# this step, scan_en and test_mode get their buffer trees.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+
+# Setup repair works on the functional mode alone, as in the SDC.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 save_stage 3_2_resize

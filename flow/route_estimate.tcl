@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 file mkdir $build/reports
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $build/reports/congestion.rpt
 
 estimate_parasitics -global_routing

@@ -260,7 +260,7 @@ check pin_sides {
         if {!$ok} {
             lappend misses "$name on the $edge edge, planned $want"
         }
-        if {$layer ni {met2 met3 met4}} {
+        if {$layer ni [concat $pin_layers_side $pin_layers_south]} {
             lappend misses "$name on $layer"
         }
         incr counted

@@ -9,6 +9,7 @@ design  = "design.json"
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
+def   = "build/flow/final.def"
 
 # ==========================================================================
 # Modes

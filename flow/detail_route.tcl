@@ -1,0 +1,59 @@
+# ==========================================================================
+# detail_route.tcl : detailed routing and antenna check
+# ==========================================================================
+
+source flow/load.tcl
+load_stage 5_1_global_route
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+# Route, and return the router's last count of violations.
+proc route_and_count {options} {
+    tee -variable messages "detailed_route $options"
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $messages]
+    if {![llength $counts]} {
+        fail "detailed route gave no count of violations"
+    }
+    return [lindex $counts end]
+}
+
+file mkdir $build/reports
+set top_layer [lindex $signal_layers end]
+# The routing layers come from set_routing_layers in load_stage.
+set route_options [list -via_in_pin_top_layer $top_layer -output_drc $build/reports/route_drc.rpt -verbose 1 \
+    -droute_end_iter $route_iterations]
+
+set markers [route_and_count $route_options]
+
+# ==========================================================================
+# Antennas
+# ==========================================================================
+
+# One more repair round, and an incremental route where it placed diodes.
+set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
+if {$antenna_nets > 0} {
+    if {[repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin]} {
+        set markers [route_and_count $route_options]
+    }
+    set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
+}
+
+# ==========================================================================
+# Report
+# ==========================================================================
+
+# Markers and antenna breaks are judged by the sign-off routing and antenna
+# checks on the final database. Here they are only counted.
+set out [open $build/reports/detail_route.rpt w]
+puts $out "DRC markers      $markers"
+puts $out "antenna nets     $antenna_nets"
+close $out
+puts "route: $markers DRC markers, $antenna_nets nets break the antenna rule"
+
+save_stage 5_2_detail_route

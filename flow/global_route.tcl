@@ -1,0 +1,93 @@
+# ==========================================================================
+# global_route.tcl : global routing, antenna repair and routed timing
+# ==========================================================================
+
+source flow/load.tcl
+load_stage 4_1_cts
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Run a global_route command and stop the stage on any overflow, whether
+# the router ends in an error or returns with congestion left. With
+# ALLOW_OVERFLOW set to 1 the overflow is reported as a miss and the stage
+# goes on, so that a congested layout can still be taken to sign-off.
+proc route_without_overflow {args} {
+    if {[catch {tee -variable messages "global_route -allow_congestion $args"} error]} {
+        fail "global route: $error"
+    }
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $messages -> overflow]} {
+        fail "global route: no congestion report in its output"
+    }
+    if {$overflow > 0} {
+        if {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"} {
+            puts "MISS global route left an overflow of $overflow"
+            return
+        }
+        fail "global route left an overflow of $overflow"
+    }
+    puts "global route: no overflow"
+}
+
+file mkdir $build/reports
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+route_without_overflow -congestion_iterations 10 -verbose \
+    -congestion_report_file $build/reports/congestion_route.rpt
+
+# ==========================================================================
+# Antennas
+# ==========================================================================
+
+# One round here, on a congested layout each round reroutes thousands of
+# nets. The detailed-route stage repairs what is left.
+repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin -allow_congestion
+check_placement
+
+# ==========================================================================
+# Routed timing
+# ==========================================================================
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes $repair_passes
+
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Repair buffers are legalised and their nets routed again.
+global_route -start_incremental
+detailed_placement
+route_without_overflow -end_incremental -verbose \
+    -congestion_report_file $build/reports/congestion_repair.rpt
+check_placement
+
+estimate_parasitics -global_routing
+check_constraints
+
+# ==========================================================================
+# Report
+# ==========================================================================
+
+set report $build/reports/global_route.rpt
+set out [open $report w]
+puts $out [format "setup WNS ss      %8.3f ns" [sta::worst_slack -scene ss -max]]
+puts $out [format "setup TNS ss      %8.1f ns" [sta::total_negative_slack -scene ss -max]]
+puts $out [format "hold WNS ff       %8.3f ns" [sta::worst_slack -scene ff -min]]
+puts $out [format "hold TNS ff       %8.3f ns" [sta::total_negative_slack -scene ff -min]]
+close $out
+puts [exec cat $report]
+
+report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
+report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 5_1_global_route

@@ -1,0 +1,199 @@
+# ==========================================================================
+# clock_tree_check.tcl : insertion delay, skew and clock slew by corner
+# ==========================================================================
+
+# Run from the root: DATABASE=FILE MODE=func|shift CORNER=ss|ff BUILD=DIR
+# openroad -exit scripts/clock_tree_check.tcl. CHECK_DAMAGE may name a
+# script that spoils the database first (a test case).
+
+source flow/load.tcl
+
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
+set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set sdc      constraints/teds_demod_$mode.sdc
+set libraries {
+    ss  sky130_fd_sc_hd__ss_100C_1v60.lib
+    ff  sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+if {$database eq "" || ![file exists $database]} {
+    fail "database: '$database' not found"
+}
+if {![file exists $sdc]} {
+    fail "mode: no constraints for '$mode'"
+}
+if {![dict exists $libraries $corner]} {
+    fail "corner: '$corner' is not one of [dict keys $libraries]"
+}
+
+# One corner a session: with both loaded, a generated clock takes the slow
+# corner's source latency at the fast one too.
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $build/kit/$sram_master.lef
+define_corners $corner
+read_liberty -corner $corner $cell_lib/[dict get $libraries $corner]
+read_liberty -corner $corner $build/kit/${sram_master}_$corner.lib
+read_db $database
+set block [ord::get_db_block]
+
+if {[info exists ::env(CHECK_DAMAGE)]} {
+    source $::env(CHECK_DAMAGE)
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+
+# Limit of the slew check, as the SDC states it.
+set slew_limit ""
+set channel [open $sdc]
+regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $channel] -> slew_limit
+close $channel
+if {$slew_limit eq ""} {
+    fail "slew: no set_max_transition on the design in $sdc"
+}
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+# A routed database is extracted, a placed one estimated.
+set clock_net [[$block findBTerm clk] getNet]
+if {[$clock_net getWire] ne "NULL"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+# ==========================================================================
+# Clock network
+# ==========================================================================
+
+# Every instance pin from the clock port to the sinks. Clock gates are
+# followed through; registers and SRAMs end the walk.
+set sinks {}
+set tree_pins {}
+set pending [list $clock_net]
+set seen {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        lappend tree_pins $pin_name
+        if {[$master isBlock] || ([$master isSequential] && ![string match *dlclkp* [$master getName]])} {
+            lappend sinks $pin_name
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend tree_pins [$inst getName]/[[$output getMTerm] getName]
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+if {![llength $sinks]} {
+    fail "sinks: no register or SRAM clock pin is reached from the clk port"
+}
+
+# Arrivals exist once timing has been updated.
+sta::worst_slack -max
+
+# Late arrival of the rising clock edge at a pin, in ns, for one scene;
+# empty where no clock reaches it.
+proc latency {pin scene} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_scene clock]} continue
+        if {$path_scene ne $scene} continue
+        set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+# ==========================================================================
+# Table
+# ==========================================================================
+
+set failures 0
+proc miss {message} {
+    incr ::failures
+    puts "FAIL $message"
+}
+
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin $tree_pins {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $pin
+    }
+}
+
+set early Inf
+set late -Inf
+set latest_pin ""
+set counted 0
+set unclocked {}
+foreach pin $sinks {
+    set time [latency $pin $corner]
+    if {$time eq ""} {
+        # The single-port SRAMs have their port-1 clock tied low.
+        if {![string match */clk1 $pin]} {
+            lappend unclocked $pin
+        }
+        continue
+    }
+    incr counted
+    set early [expr {min($early, $time)}]
+    if {$time > $late} {
+        set late $time
+        set latest_pin $pin
+    }
+}
+if {!$counted} {
+    fail "sinks: no clock arrival at any of [llength $sinks] sinks"
+}
+set skew [expr {$late - $early}]
+
+puts ""
+puts "Clock tree of [file tail $database], $parasitics"
+puts [format "%-6s %-6s %6s %8s %8s %8s %9s  %s" mode corner sinks "min ns" "max ns" "skew ns" "slew ns" "latest pin"]
+puts [format "%-6s %-6s %6d %8.3f %8.3f %8.3f %9.3f  %s" $mode $corner $counted $early $late $skew $worst_slew $latest_pin]
+puts ""
+
+if {[llength $unclocked]} {
+    miss "sinks: [llength $unclocked] clock pins without a clock, e.g. [lindex $unclocked 0]"
+}
+if {$late > $clock_latency_limit} {
+    miss [format "latency: %.3f ns over %.2f ns at %s" $late $clock_latency_limit $latest_pin]
+}
+if {$skew > $clock_skew_limit} {
+    miss [format "skew: %.3f ns over %.2f ns" $skew $clock_skew_limit]
+}
+if {$worst_slew > $slew_limit} {
+    miss [format "slew: %.3f ns over %.2f ns at %s" $worst_slew $slew_limit $worst_slew_pin]
+}
+
+if {$failures} {
+    puts "clock tree check failed in mode $mode at $corner: $failures findings"
+    exit 1
+}
+puts "clock tree check passed in mode $mode at $corner"
