@@ -35,9 +35,9 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-# One more repair round, and an incremental route where it placed diodes.
+# Further repair rounds, each with a route where it placed diodes.
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
-if {$antenna_nets > 0} {
+for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
     if {[repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin]} {
         set markers [route_and_count $route_options]
     }

@@ -18,6 +18,23 @@ global_connect
 check_placement
 
 # ==========================================================================
+# Names
+# ==========================================================================
+
+# The clock tree names each buffer and its output net alike. A Verilog
+# module has one name space for wires and instances, so such nets are
+# renamed before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# ==========================================================================
 # Views
 # ==========================================================================
 

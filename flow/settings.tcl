@@ -120,7 +120,10 @@ set hold_margin      0.03
 # 0.10 and 0.10 the router laid about 18,000 units of overflow across the
 # macros, where the detailed router has no track at all.
 set route_adjustment {met1 0.20 met2 0.15 met3 0.00 met4 0.00}
-set route_iterations 24
+# Detailed-route passes, and rounds of antenna repair after it. On the
+# congested layout of run r07 each pass took about 15 minutes.
+set route_iterations 3
+set antenna_rounds   0
 set repair_passes    4
 set diode_cell       sky130_fd_sc_hd__diode_2
 set antenna_margin   30

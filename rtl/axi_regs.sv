@@ -261,7 +261,10 @@ module axi_regs (
     // Registers
     // =======================================================================
 
-    logic [20:0] carrier_cfg [4];
+    logic [5:0]  carrier_format [4];
+    logic [7:0]  carrier_scale  [4];
+    logic [4:0]  carrier_shift  [4];
+    logic [20:0] carrier_cfg    [4];
 
     logic        write_carrier_en;
     logic        write_status;
@@ -301,22 +304,31 @@ module axi_regs (
     end
 
     // Carrier configuration
-    // Bits 7:6 are not stored and read 0.
+    // The three fields are stored apart, so that bits 7:6, which are not
+    // stored and read 0, leave no gap in the register names.
     always_ff @(posedge aclk) begin
         for (int c = 0; c < 4; c++) begin
             if (!axi_rst_n_sync) begin
-                carrier_cfg[c] <= 21'd0;
+                carrier_format[c] <= 6'd0;
+                carrier_scale[c]  <= 8'd0;
+                carrier_shift[c]  <= 5'd0;
             end else begin
                 if (write_carrier_cfg[c] && w_head_strb[0]) begin
-                    carrier_cfg[c][5:0] <= w_head_data[5:0];
+                    carrier_format[c] <= w_head_data[5:0];
                 end
                 if (write_carrier_cfg[c] && w_head_strb[1]) begin
-                    carrier_cfg[c][15:8] <= w_head_data[15:8];
+                    carrier_scale[c] <= w_head_data[15:8];
                 end
                 if (write_carrier_cfg[c] && w_head_strb[2]) begin
-                    carrier_cfg[c][20:16] <= w_head_data[20:16];
+                    carrier_shift[c] <= w_head_data[20:16];
                 end
             end
+        end
+    end
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            carrier_cfg[c] = {carrier_shift[c], carrier_scale[c], 2'b00, carrier_format[c]};
         end
     end
 

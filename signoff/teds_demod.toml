@@ -103,8 +103,17 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous core reset, synchronized by u_core_reset"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the tester holds rst_n through the shift"
+# ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp", "s_axi_rdata[21]", "s_axi_rdata[24]", "s_axi_rdata[31]"]
+reason = "every access is answered OKAY, and no register of the map has bit 21, 24 or 31 set"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[3]",
+          "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-aligned and no register has writable bits above bit 20"
