@@ -12,8 +12,8 @@ teds_demod: Run Table
 Each run that decided something has a record beside this file. The next table
 lists them. Timing is at ss (1.60 V, 100 C) with scan flops, clock gates, 5%
 derates and 0.36 ns setup uncertainty, with ideal clocks and placement
-parasitics. Hold is at ff. No run has reached detailed routing, so there is
-no DRC count yet.
+parasitics until r06, and with propagated clocks and global-route or extracted
+parasitics in r07. Hold is at ff.
 
 .. table:: Runs
 
@@ -25,11 +25,30 @@ no DRC count yet.
    r02   74fd152  12          detailed placement   -2.260    -22.5      +0.079    457,303 (GR)    --   512,105     69,822
    r03   7922d85  10          global placement     --        --         --        --              --   399,493     66,098
    r04   4129d8d  10          detailed placement   -0.033    -0.0       +0.070    not run         --   444,813     66,098
+   r06   8acafd0  10          global route (est.)  -0.263    -0.3       +0.068    34,266 (GR)     --   450,155     66,480
+   r07   8acafd0  10          detailed route       -3.287    -56.0      --        7,930 (GR)      *    --          66,480
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
-The function checks of the testbench and mutants are in record r05.
+The function checks of the testbench and mutants are in record r05. Run r06
+compares floorplan variants at global route and sets the core size, and the
+r06 row gives the variant that was taken.
+
+In r07 timing is after global route and repair, with propagated clocks, and
+the DRC column (*) is the router's count of 140,565 violations after its
+third pass. Its fourth pass had not ended when the run was recorded.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed
 placement. Cells
 are the synthesized netlist's count.
+
+2. RTL Freeze
+=============
+
+RTL is frozen at commit 45713c4. Its last change stores the three fields of
+each ``CARRIER_CFG`` register apart, because synthesis renumbered the bits of
+the old 21-bit array and the sign-off rtl check of run r07 could not match
+76 registers by name. The bench, coverage and mutant checks pass on it, and
+its synthesis keeps every register name (66,449 cells). The routed run r07
+predates that change, so the next full run is the first from the frozen RTL.
+The outline of run r06, 2,477.6 um by 1,565.1 um, is fixed with it.
