@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/load.tcl
+source flow/route_procs.tcl
 load_stage 5_1_global_route
 
 set ::clock_tree_built 1
@@ -12,16 +13,6 @@ set_propagated_clock [all_clocks]
 # ==========================================================================
 # Routing
 # ==========================================================================
-
-# Route, and return the router's last count of violations.
-proc route_and_count {options} {
-    tee -variable messages "detailed_route $options"
-    set counts [regexp -all -inline -line {Number of violations = (\d+)} $messages]
-    if {![llength $counts]} {
-        fail "detailed route gave no count of violations"
-    }
-    return [lindex $counts end]
-}
 
 file mkdir $build/reports
 set top_layer [lindex $signal_layers end]
@@ -35,14 +26,11 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-# Further repair rounds, each with a route where it placed diodes.
+# Counted only. In run r08 a repair here, with its legalizer free to move
+# routed cells, sent the router back to 21,982 violations, and the route
+# stalled at 77. The route repair stage repairs them on the routed wires
+# with every cell locked and no added margin.
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
-for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
-    if {[repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin]} {
-        set markers [route_and_count $route_options]
-    }
-    set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
-}
 
 # ==========================================================================
 # Report

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/load.tcl
+source flow/route_procs.tcl
 
 set base_database [expr {[info exists ::env(BASE_DATABASE)] ? $::env(BASE_DATABASE) : "$build/final.odb"}]
 set eco_build     [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
@@ -37,10 +38,7 @@ foreach corner [dict keys $extraction_rules] {
     read_spef -corner $corner $spef
 }
 
-set base_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set base_cells [cell_record $block]
 
 # Slew violations, setup WNS at ss, hold WNS at ss and ff, hold endpoints
 proc figures {} {
@@ -215,78 +213,19 @@ dict for {name net} $clock_nets {
 # Legalization
 # ==========================================================================
 
-# Locked for one run of the placer
-proc lock_cells {cells} {
-    set locked {}
-    foreach inst $cells {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc unlock_cells {cells} {
-    foreach inst $cells {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Only new and resized cells move
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
-        lappend unchanged $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set locked [lock_cells $unchanged]
-detailed_placement
-unlock_cells $locked
-check_placement
+legalize_changed $block $base_cells
 
 # ==========================================================================
 # Routing
 # ==========================================================================
 
-# Nets on added, resized or moved cells
-set touched_cells 0
-set touched_nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $base_cells $name]} {
-        if {[dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-    }
-    incr touched_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched_nets [$net getName] $net
-    }
-}
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "touched: $touched_cells cells, [dict size $touched_nets] nets to route again"
+lassign [clear_touched_wires $block $base_cells] touched_cells touched_nets
+puts "touched: $touched_cells cells, $touched_nets nets to route again"
 
 # The incremental router sees only the touched nets, and any overflow on
 # them is left to the detailed router and the sign-off routing check.
 global_route -end_incremental -allow_congestion -verbose \
     -congestion_report_file $eco_build/reports/congestion_eco.rpt
-
-proc route_and_count {options} {
-    tee -variable messages "detailed_route $options"
-    set counts [regexp -all -inline -line {Number of violations = (\d+)} $messages]
-    if {![llength $counts]} {
-        fail "detailed route gave no count of violations"
-    }
-    return [lindex $counts end]
-}
 
 set route_options [list -via_in_pin_top_layer [lindex $signal_layers end] \
     -output_drc $eco_build/reports/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
@@ -296,18 +235,8 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-# Every cell is locked while the repair places its diodes, since its
-# legalizer would otherwise move routed cells away from their wires.
-set antenna_nets [check_antennas -report_file $eco_build/reports/antenna_route.rpt]
-for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
-    set locked [lock_cells [$block getInsts]]
-    set repaired [repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin]
-    unlock_cells $locked
-    if {$repaired} {
-        set markers [route_and_count $route_options]
-    }
-    set antenna_nets [check_antennas -report_file $eco_build/reports/antenna_route.rpt]
-}
+lassign [repair_routed_antennas $block $antenna_rounds $antenna_margin_route $route_options \
+    $eco_build/reports/antenna_route.rpt $markers] antenna_before antenna_nets diodes_added markers
 
 # ==========================================================================
 # Fill
@@ -322,61 +251,10 @@ global_connect
 check_placement
 
 # ==========================================================================
-# Names
-# ==========================================================================
-
-# A Verilog module has one name space for wires and instances, so a net
-# named as a cell is renamed before the netlist is written.
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "nets renamed apart from instances: $renamed"
-
-# ==========================================================================
 # Views
 # ==========================================================================
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $eco_build/final.odb
-write_def $eco_build/final.def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signal_pins 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signal_pins
-            }
-        }
-        if {!$signal_pins} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $eco_build/final.v
-
-# ==========================================================================
-# Parasitics
-# ==========================================================================
-
-define_process_corner -ext_model_index 0 X
-dict for {corner rules} $extraction_rules {
-    extract_parasitics -ext_model_file $rules
-    file delete $eco_build/final_$corner.spef
-    write_spef $eco_build/final_$corner.spef
-    if {![file exists $eco_build/final_$corner.spef]} {
-        fail "no parasitics were extracted for $corner"
-    }
-}
-foreach corner [dict keys $extraction_rules] {
-    read_spef -corner $corner $eco_build/final_$corner.spef
-}
+write_routed_views $block $eco_build
 
 # ==========================================================================
 # Report

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/load.tcl
+source flow/route_procs.tcl
 load_stage 5_3_route_repair
 
 set ::clock_tree_built 1
@@ -18,64 +19,15 @@ global_connect
 check_placement
 
 # ==========================================================================
-# Names
-# ==========================================================================
-
-# The clock tree names each buffer and its output net alike. A Verilog
-# module has one name space for wires and instances, so such nets are
-# renamed before the netlist is written.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "nets renamed apart from instances: $renamed"
-
-# ==========================================================================
 # Views
 # ==========================================================================
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-save_stage final
-write_def $build/final.def
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        set signal_pins 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} {
-                incr signal_pins
-            }
-        }
-        if {!$signal_pins} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $build/final.v
+set block [ord::get_db_block]
+write_routed_views $block $build
 
 # ==========================================================================
-# Parasitics
+# Report
 # ==========================================================================
-
-define_process_corner -ext_model_index 0 X
-dict for {corner rules} $extraction_rules {
-    extract_parasitics -ext_model_file $rules
-    file delete $build/final_$corner.spef
-    write_spef $build/final_$corner.spef
-    if {![file exists $build/final_$corner.spef]} {
-        fail "no parasitics were extracted for $corner"
-    }
-}
-
-foreach corner [dict keys $extraction_rules] {
-    read_spef -corner $corner $build/final_$corner.spef
-}
 
 set report $build/reports/final.rpt
 file mkdir [file dirname $report]

@@ -48,10 +48,13 @@ set route_adjustment {met1 0.45 met2 0.15 met3 0.10 met4 0.00}
 # left 37 units there, 14.4% of the routing resource in use).
 set pin_overflow_limit 60
 # Detailed-route passes at most (the router stops when clean), antenna
-# repair iterations after global routing and rounds after detailed routing.
+# repair iterations after global routing (with antenna_margin percent of
+# the limit held back) and rounds on the routed wires in the route repair
+# stage (with antenna_margin_route).
 set route_iterations 30
 set antenna_iterations 5
-set antenna_rounds   2
+set antenna_rounds   1
+set antenna_margin_route 0
 set repair_passes    4
 set diode_cell       sky130_fd_sc_hd__diode_2
 set antenna_margin   30
