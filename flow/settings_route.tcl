@@ -61,10 +61,10 @@ set antenna_margin   30
 set fill_cells       {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells      {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
 
-# The platform has one set of extraction rules, used for both corners.
+# The kit's rules as sign-off reads them: maximum RC at ss, minimum at ff.
 set extraction_rules {
-    ss  /opt/orfs/flow/platforms/sky130hd/rcx_patterns.rules
-    ff  /opt/orfs/flow/platforms/sky130hd/rcx_patterns.rules
+    ss  /opt/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+    ff  /opt/pdk/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 }
 
 # Limits of the clock tree check, in ns.
