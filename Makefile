@@ -71,15 +71,27 @@ clean:
 # Layout picture
 # ==========================================================================
 
-LAYOUT_DB  ?= $(PLACED)
-LAYOUT_PNG ?= runs/layout_placed.png
-LAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-              $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-              $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+.PHONY: layout-png-routed
+
+LAYOUT_WORK         ?= build/layout
+LAYOUT_DB           ?= build/flow/4_1_cts.odb
+LAYOUT_PNG          ?= runs/layout_placed.png
+LAYOUT_TITLE        ?= teds_demod, $(LAYOUT_DB)
+LAYOUT_ROUTED_DB    ?= build/flow/final.odb
+LAYOUT_ROUTED_PNG   ?= runs/layout_routed.png
+LAYOUT_ROUTED_TITLE ?= teds_demod, $(LAYOUT_ROUTED_DB)
 
 layout-png:
-	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_DEF=build/layout.def openroad -no_init -no_splash -exit scripts/write_def.tcl
-	klayout -zz -r scripts/layout_png.py -rd layout=build/layout.def -rd png=$(LAYOUT_PNG) -rd lefs="$(LAYOUT_LEFS)"
+	mkdir -p $(LAYOUT_WORK)
+	openroad -python -no_splash scripts/layout_shapes.py --db $(LAYOUT_DB) --out $(LAYOUT_WORK)/placed.shapes
+	klayout -zz -r scripts/layout_png.py -rd shapes=$(LAYOUT_WORK)/placed.shapes -rd png=$(LAYOUT_PNG) \
+	    -rd title="$(LAYOUT_TITLE)"
+
+layout-png-routed:
+	mkdir -p $(LAYOUT_WORK)
+	openroad -python -no_splash scripts/layout_shapes.py --wires --db $(LAYOUT_ROUTED_DB) --out $(LAYOUT_WORK)/routed.shapes
+	klayout -zz -r scripts/layout_png.py -rd shapes=$(LAYOUT_WORK)/routed.shapes -rd png=$(LAYOUT_ROUTED_PNG) \
+	    -rd title="$(LAYOUT_ROUTED_TITLE)"
 
 # ==========================================================================
 # Own checks
