@@ -196,35 +196,79 @@ hold-buffers-bad:
 # Hand-off views
 # ==========================================================================
 
-# Each view is written from the routed database, and each Liberty corner in
-# an OpenROAD session of its own.
-VIEWS     := build/flow/views
-VIEW_RUN   = BUILD=build/flow THREADS=$(THREADS) VIEW=$(1) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl
+# Each view is written from the routed database of one revision, and each
+# Liberty corner in an OpenROAD session of its own. VIEW_FLOW is the target
+# that builds the revision's folder: give VIEW_FLOW= to write the views of
+# a folder that is already built.
+VIEW_BUILD  ?= build/flow
+VIEW_KIT    ?= build/flow/kit
+VIEW_FLOW   ?= gds
+VIEW_LIMITS ?=
+VIEWS        = $(VIEW_BUILD)/views
+VIEW_FILES  := teds_demod.gds teds_demod.lef teds_demod_ss.lib teds_demod_ff.lib teds_demod.v \
+               teds_demod_ss.spef teds_demod_ff.spef teds_demod_func.sdc teds_demod_shift.sdc
+VIEW_RUN     = $(VIEW_LIMITS) BUILD=$(VIEW_BUILD) KIT=$(VIEW_KIT) THREADS=$(THREADS) VIEW=$(1) \
+               openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl
 
-view-gds: gds
+.PHONY: eco-views check-views
+
+view-gds: $(VIEW_FLOW)
 	@mkdir -p $(VIEWS)
-	cp build/flow/final.gds $(VIEWS)/teds_demod.gds
+	cp $(VIEW_BUILD)/final.gds $(VIEWS)/teds_demod.gds
 
-view-lef: final
+view-lef: $(VIEW_FLOW)
 	$(call VIEW_RUN,lef)
 
-view-lib: final
+# The models are written from the func SDC view.
+view-lib: view-sdc
 	$(call VIEW_RUN,lib_ss)
 	$(call VIEW_RUN,lib_ff)
 
-view-netlist: final
-	$(call VIEW_RUN,netlist)
-
-view-spef: final
+view-netlist: $(VIEW_FLOW)
 	@mkdir -p $(VIEWS)
-	cp build/flow/final_ss.spef $(VIEWS)/teds_demod_ss.spef
-	cp build/flow/final_ff.spef $(VIEWS)/teds_demod_ff.spef
+	cp $(VIEW_BUILD)/final.v $(VIEWS)/teds_demod.v
 
-view-sdc: final
-	$(call VIEW_RUN,sdc)
-	cp constraints/teds_demod_shift.sdc $(VIEWS)/teds_demod_shift.sdc
+view-spef: $(VIEW_FLOW)
+	@mkdir -p $(VIEWS)
+	cp $(VIEW_BUILD)/final_ss.spef $(VIEWS)/teds_demod_ss.spef
+	cp $(VIEW_BUILD)/final_ff.spef $(VIEWS)/teds_demod_ff.spef
+
+view-sdc: $(VIEW_FLOW)
+	$(call VIEW_RUN,sdc_func)
+	$(call VIEW_RUN,sdc_shift)
+
+# Every view must exist and hold something, and each SDC must read in any
+# timer without Tcl. Brace-quoted names are left out of the search, since
+# synthesis gives flops names with a '$' in them.
+define VIEW_CHECK
+	@status=0; \
+	for file in $(VIEW_FILES); do \
+	  test -s $(VIEWS)/$$file || { echo "FAIL views: $(VIEWS)/$$file is missing or empty"; status=1; }; \
+	done; \
+	for mode in func shift; do \
+	  file=$(VIEWS)/teds_demod_$$mode.sdc; test -f $$file || continue; \
+	  if sed -e 's/{[^{}]*}//g' $$file | grep -n -E '[$$]|(^|[[;])[[:space:]]*(source|if)\b|info exists'; then \
+	    echo "FAIL views: $$file is not plain SDC"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "PASS views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+endef
+
+check-views:
+	$(VIEW_CHECK)
 
 views: view-gds view-lef view-lib view-netlist view-spef view-sdc
+	$(VIEW_CHECK)
+
+# The ECO revision's views, from build/eco with its hold uncertainty and
+# transition cap
+ECO_BUILD  ?= build/eco
+ECO_LIMITS := HOLD_UNCERTAINTY=0.06 MAX_TRANSITION=1.0
+
+eco-views:
+	$(MAKE) --no-print-directory views VIEW_BUILD=$(ECO_BUILD) VIEW_FLOW=$(if $(VIEW_FLOW),eco-gds) \
+	  VIEW_LIMITS="$(ECO_LIMITS)"
 
 # ==========================================================================
 # Sign-off

@@ -589,8 +589,9 @@ of port-register spread (Run Table, run r08).
 The grid uses met1 rails, met4 vertical straps (1.6 um every 54.28 um) and met5
 horizontal straps (1.6 um every 27.2 um). The met4 straps and their via stacks
 are kept sparse because they take tracks from the channels. The
-met5 straps are the block's supply pins (``VPWR`` and ``VGND``), and the SRAM
-supplies (``vccd1`` and ``vssd1``) connect to the straps over them. Static IR
+met5 straps are the block's supply pins (``VDD`` and ``VSS``, which join
+the cells' ``VPWR`` and ``VGND``), and the SRAM supplies (``vccd1`` and
+``vssd1``) connect to the straps over them. Static IR
 drop is analysed with 4 mW for each SRAM against 3% per rail.
 
 10. Verification
