@@ -274,9 +274,9 @@ eco-views:
 # Sign-off
 # ==========================================================================
 
-# From a clean checkout: the flow to GDS, the full sign-off run in both
-# modes, and the project's own checks on the final database. Every step
-# runs, and the target fails if any of them failed.
+# From a clean checkout: both revisions to GDS, the full sign-off run of
+# each in both modes, the project's own checks on their final databases and
+# the views. Every step runs, and the target fails if any of them failed.
 own-checks: final
 	@status=0; \
 	for check in check-clock-tree-final check-clock-tree-bad scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad \
@@ -286,10 +286,21 @@ own-checks: final
 
 # ECO revision: hold and transition repair on the routed base, in a build
 # folder of its own (flow/eco.mk).
-.PHONY: eco eco-gds eco-touch eco-touch-bad signoff-eco
+.PHONY: eco eco-gds eco-touch eco-touch-bad check-clock-tree-eco eco-checks signoff-eco
 
-eco eco-gds eco-touch eco-touch-bad:
+eco eco-gds eco-touch eco-touch-bad check-clock-tree-eco:
 	$(FLOW) $@
+
+# The own checks on the ECO database and netlist
+eco-checks: eco
+	@status=0; \
+	for check in eco-touch eco-touch-bad check-clock-tree-eco; do \
+	  echo "=== $$check"; $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "MISS $$check"; status=1; }; \
+	done; \
+	for check in hold-buffers scan-shift; do \
+	  echo "=== $$check (ECO)"; $(MAKE) --no-print-directory $$check THREADS=$(THREADS) CHECKS=build/checks_eco \
+	    HOLD_DB=build/eco/final.odb NETLIST=build/eco/final.v || { echo "MISS $$check (ECO)"; status=1; }; \
+	done; exit $$status
 
 signoff-eco: eco-gds
 	signoff run signoff/teds_demod_eco.toml -j $(THREADS) --out build/signoff/eco
@@ -302,4 +313,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-report THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory views THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-views THREADS=$(THREADS) || status=1; \
 	exit $$status

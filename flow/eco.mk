@@ -6,7 +6,7 @@ BUILD_ECO       ?= $(ROOT)/build/eco
 BASE_DB         ?= $(BUILD)/final.odb
 TOUCH_LIMIT_PCT ?= 2
 
-.PHONY: eco eco-gds eco-touch eco-touch-bad
+.PHONY: eco eco-gds eco-touch eco-touch-bad check-clock-tree-eco
 
 # ==========================================================================
 # Content stamps
@@ -83,3 +83,12 @@ eco-touch-bad: TOUCH_LIST = $(BUILD_ECO)/reports/eco_touch_bad.txt
 eco-touch-bad: CHECK_ENV = CHECK_DAMAGE=tests/cases/eco_touch_bad.tcl
 eco-touch-bad: $(BUILD_ECO)/final.odb
 	$(call eco_check_bad,eco_touch,$(BUILD_ECO)/logs/eco_touch_bad.log,$(ECO_TOUCH),^FAIL eco_touch: [0-9]+ of [0-9]+ base cells touched)
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The base's clock tree check on the ECO database, both modes, every corner
+check-clock-tree-eco: CHECK_MODES = func shift
+check-clock-tree-eco: $(BUILD_ECO)/final.odb
+	$(CLOCK_TREE_CHECK)
