@@ -78,9 +78,77 @@ proc clear_touched_wires {block record} {
     return [list $touched_cells [dict size $touched_nets]]
 }
 
-# Routes and returns the router's last count of violations.
+# The router writes some path ends as points with a zero extension, and
+# reads them back joined to the wrong point, as a non-orthogonal wire
+# (DRT-1010, which stops it). Before a route on a routed database, the nets
+# that hold such a point lose their wires and are routed again from their
+# guides. Returns their count.
+proc clear_unreadable_wires {block} {
+    set decoder [odb::dbWireDecoder]
+    set cleared 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        set unreadable 0
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT && [lindex [$decoder getPoint_ext] 2] == 0} {
+                set unreadable 1
+                break
+            }
+        }
+        if {$unreadable} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# Routes and returns the router's last count of violations. Nets named in a
+# DRT-1010 stop that clear_unreadable_wires missed lose their wires too,
+# and the route is run again.
 proc route_and_count {options} {
-    tee -variable messages "detailed_route $options"
+    set block [ord::get_db_block]
+    set cleared [clear_unreadable_wires $block]
+    if {$cleared} {
+        puts "detailed route: $cleared nets with unreadable wires are routed again"
+    }
+
+    # A router started on a loaded database routes every net that has
+    # guides, and in run r09 began again from 549,128 violations. Nets that
+    # keep their wires lose their guides, so that only the others are routed.
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    if {$kept} {
+        puts "detailed route: $kept routed nets keep their wires"
+    }
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable messages "detailed_route $options"} error]} break
+        set nets {}
+        foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $messages] {
+            lappend nets $name
+        }
+        set nets [lsort -unique $nets]
+        if {![llength $nets] || $attempt > 3} {
+            fail "detailed route: $error"
+        }
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                fail "detailed route: no net $name to route again"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "detailed route: [llength $nets] more nets with unreadable wires are routed again"
+    }
     set counts [regexp -all -inline -line {Number of violations = (\d+)} $messages]
     if {![llength $counts]} {
         fail "detailed route gave no count of violations"
