@@ -61,13 +61,13 @@ The grid layers are listed in the next table.
 
 .. table:: Power grid
 
-   =====  ==========  ========  ========  ========  ========================================
-   Layer  Direction   Width um  Pitch um  Offset um Use
-   =====  ==========  ========  ========  ========  ========================================
-   met1   horizontal  0.48      2.72      rows      cell rails
-   met4   vertical    1.60      54.28     13.57     straps, kept sparse for the routing channels
-   met5   horizontal  1.60      27.20     13.60     straps and supply pins, shared with the chip
-   =====  ==========  ========  ========  ========  ========================================
+   =====  ==========  ========  ========  =========  ========================================
+   Layer  Direction   Width um  Pitch um  Offset um  Use
+   =====  ==========  ========  ========  =========  ========================================
+   met1   horizontal  0.48      2.72      rows       cell rails
+   met4   vertical    1.60      54.28     13.57      straps, kept sparse for the routing channels
+   met5   horizontal  1.60      27.20     13.60      straps and supply pins, shared with the chip
+   =====  ==========  ========  ========  =========  ========================================
 
 The pitch is between straps of one net, and ``VDD`` and ``VSS`` alternate
 13.6 um apart on met5. Each SRAM has a grid of its own with a 2 um halo. The
@@ -96,26 +96,28 @@ registered once on ``clk``. The clocks are listed in the next table.
 with no synchronizer. The constraints drive ``clk`` from a ``clkbuf_8``.
 
 The front end and the decoder balance their port registers against the
-block's insertion delay. The next table gives the figures of run r08 after
-the clock tree, over every register and SRAM clock pin in func mode. They were
-measured with wire parasitics estimated from placement, before routing, so
-they are estimates, and the routed figures will replace them.
+block's insertion delay. The next table gives the routed figures of run r09,
+with extracted parasitics, over every register and SRAM clock pin in func
+mode (``make check-clock-tree-final``). The SRAM clock pins rest on a
+typical-only timing view, so figures that include them are estimates.
 
-.. table:: Clock tree, run r08 before routing
+.. table:: Clock tree, run r09 routed
 
    ======  ===========  ===========  ========  ================
    Corner  Earliest ns  Latest ns    Skew ns   Port registers
                                                from mean ns
    ======  ===========  ===========  ========  ================
-   ss      2.984        3.463        0.479     0.294
-   ff      1.151        1.373        0.222     0.151
-   tt      1.706        1.997        0.292     0.198
+   ss      1.280        2.292        1.011     0.579
+   ff      0.515        0.879        0.363     0.195
+   tt      0.745        1.302        0.556     0.308
    ======  ===========  ===========  ========  ================
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss, and 0.5 ns
 for the port registers about their mean at every corner. The register
-clock-pin slew at tt was 134 ps against a limit of 150 ps. Run r08 left 37 ps
-of margin to the insertion-delay limit before routing.
+clock-pin slew at tt is 83 ps against a limit of 150 ps. In run r09 the skew
+at ss and the port registers at ss miss their limits, because the tree was
+levelled on placement estimates of the clock wires; the next tree is
+levelled on extracted wires, and these figures will change with it.
 
 5. Port Budgets
 ===============

@@ -29,6 +29,13 @@ parasitics in r07. Hold is at ff.
    r07   8acafd0  10          detailed route       -3.287    -56.0      --        7,930 (GR)      *    --          66,480
    r08   a584df3  10          detailed route       -1.656    -13.9      -0.609    28 (GR)         *    504,640     66,659
    r08b  a584df3  10          global route         -1.006    -13.8      -0.500    36 (GR)         --   507,457     66,659
+   r09   ee1d95a  10          sign-off (GDS)       -1.675    -35.4      -0.083    28 (GR)         0    481,131     66,659
+   r10a  e65be4e  10          global route         -0.603    -4.4       -0.542    18 (GR)         --   475,325     66,659
+   r10b  ed46553  10          global route         -3.564    -17.7      -0.544    31 (GR)         --   --          66,659
+   r10c  ed46553  10          global route         -0.423    -2.6       -0.545    30 (GR)         --   --          66,659
+   r10d  f908a10  10          global route         -1.965    -14.0      -0.705    24 (GR)         --   --          66,659
+   r10e  9af9ef3  10          global route         -0.945    -7.0       -0.337    8 (GR)          --   --          66,659
+   r10f  9af9ef3  10          global route         -0.568    -4.8       -0.315    13 (GR)         --   --          66,659
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -46,6 +53,15 @@ at ff. Run r08b is the same with routability-driven global placement,
 judged at global route only. In r08 the DRC column (*) is the router's
 count: none after eleven passes, then 77 in the route after antenna repair,
 where it was stopped. Cells are the scan netlist's count from r08 on.
+
+Run r09 is the first full pass of the revised outline (record r09): timing
+is the sign-off command's, extracted, one corner a session; WNS and TNS are
+setup at ss in func, and Hold is the worst of every mode at ff and tt (shift
+mode at ff). Its DRC column is the sign-off DRC deck's count, and its area
+is that of the final database without taps, fill and decaps. Runs r10a to
+r10f are the placement trials of record r10, each judged at global route
+with hold at ff read with both corners loaded; their area is given where
+it was measured.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed
