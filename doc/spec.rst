@@ -528,7 +528,10 @@ the east end beside the decoder pins. The register file sits above the open
 span of the south edge west of the south row. The strip east of the north row
 is closed to placement, so that no sink lies farther from the clock entry than
 the north-east macro. The 60 um gaps in the rows get soft blockages and are
-left to routing and repair buffers. The placement density target is 0.55, so
+left to routing and repair buffers. A soft blockage also covers the band
+between the centre pair and the north row, 60 um clear of both faces, so
+that the placer cannot split the MRC logic across the anchor RAM, whose
+nets would then detour round it. The placement density target is 0.55, so
 the logic stays compact beside the macros it serves.
 
 9.3 Pins

@@ -103,6 +103,7 @@ set count [expr {[llength $macro_centre] / 2}]
 set pair_width [expr {$count * $sram_width + ($count - 1) * $centre_channel}]
 set centre_y [snap_top [expr {($band_south + $band_north - $sram_height) / 2}]]
 set x [expr {($core_west + $core_east - $pair_width) / 2}]
+set pair_west $x
 foreach {pattern orient} $macro_centre {
     put_sram $pattern $x $centre_y $orient
     set x [expr {$x + $sram_width + $centre_channel}]
@@ -163,6 +164,20 @@ foreach first $boxes {
     }
 }
 puts "soft channel blockages: $blockages"
+
+# The placer sees no macro as an obstacle to wiring, and left alone it
+# splits the MRC logic north and south of the anchor RAM, whose nets then
+# go round the RAM in the global route (runs r08, r09). A soft blockage
+# over the band north of the pair keeps the logic on one side; repair
+# buffers and legalization may still use it.
+set closed_south [expr {$centre_y + $sram_height + $centre_north_margin}]
+set closed_north [expr {$north_y - $centre_north_margin}]
+if {$closed_north - $closed_south > 1.0} {
+    set closed [odb::dbBlockage_create $block [dbu $pair_west] [dbu $closed_south] \
+        [dbu [expr {$pair_west + $pair_width}]] [dbu $closed_north]]
+    $closed setSoft
+    puts [format "soft blockage north of the centre pair: y %.1f to %.1f um" $closed_south $closed_north]
+}
 
 # The strip east of the north row is closed to placement, so that nothing
 # lies farther from the clock entry than the row's east RAM. A column along

@@ -5,6 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+
+# Every flow step here places without the timing-driven passes.
+export PLACE_TIMING_DRIVEN=0
 passed=0
 failed=0
 
