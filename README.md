@@ -7,11 +7,12 @@ two-branch MRC equalization, max-log demapping and decision-directed anchor
 refinement, exchanging LLRs with the turbo decoder on each pass. It is one flat
 level of about 66,000 cells at `CHEST_WIDTH` 10 and nine 512x32 SRAMs.
 
-![Placed layout after the clock tree, run r08](runs/layout_placed.png)
+![Routed layout of run r09, cells coloured by unit](runs/layout_routed.png)
 
 The doc/ folder holds the Slot Demodulator Datasheet (the specification), the
-Interface Datasheet (ports, registers and transfer rules), the Design Review
-and the Anchor Refinement Study.
+Interface Datasheet (ports, registers and transfer rules), the Integration
+Datasheet (pins, supplies, clock entry, views and revisions), the Design
+Review and the Anchor Refinement Study.
 
 ## Status
 
@@ -19,40 +20,57 @@ The design is **not signed off**. RTL is frozen at commit 45713c4; its one
 change since, putting the grid RAM capture registers on the free clock, has
 the reason of review finding R11 (commit 9b775c4).
 
-The floorplan follows the revised plan: 45% starting utilization counted
-over every instance (the floorplan tool's figure), a die of 3,295.9 by
-2,090.1 um, grid RAMs north, a-priori RAMs south packed east, anchor and sums
-RAMs in the middle of one logic band. Run r08 took it through placement, a
-designed clock tree, global and detailed routing. Global route leaves 28
-units of overflow at macro pin edges, and setup at ss after global route is
--1.656 ns on the MRC products. The first detailed route reached no
-violation in eleven passes, but the route after its antenna repair (886
-diodes) started over and was stopped at 77 violations, so no final database,
-GDS or full sign-off report of the revised outline exists yet.
+Run r09 took the revised outline (45% starting utilization over every
+instance, die 3,295.9 by 2,090.1 um) to GDS and through the full sign-off
+run in both modes at ss, ff and tt (record runs/r09_first_full_pass.rst).
+The recorded run ends SIGNOFF OPEN (26 checks pass, 3 are open on their
+pending rows, runs/r09_signoff.txt). Function, equivalence and rtl on the
+final netlist, structure, crossings, constraints, clocks, power, IR drop,
+placement, macros, grid, routing, DRC and LVS pass. Open are setup at ss in
+func (-1.675 ns, 99 endpoints, the MRC products), hold in shift mode at the
+AXI write-data inputs (-0.083 ns at ff), 193 pins over the 1.5 ns slew and 5
+over their capacitance, and 149 nets that break the antenna rule.
 
-Every miss is listed in signoff/pending with its figure, and the runs in the
-Run Table of runs/. The ECO revision's stage, touch check and sign-off
-configuration are written and tried on older databases only; the ECO has not
-run on a routed base. `make signoff` has not been run from a clean checkout.
+The setup miss comes from the placer splitting the MRC logic across the
+anchor RAM, whose nets then go round it. A soft blockage north of the
+centre pair keeps the logic on one side and gave -0.423 ns at global route
+against -1.656 ns, with 63% fewer antenna diodes (record
+runs/r10_placement_trials.rst). The flow now carries it, so the next base
+run differs from r09 in that blockage; r09 itself is rebuilt by commit
+ee1d95a.
+
+The repair stage on the routed wires is out of the chain, because a route
+started on a loaded database rerouted every net (549,128 violations). The
+ECO revision's stage touched 302 cells (0.4%) on the r09 base, but its
+route stalled at 327 violations and was stopped, so the ECO revision has no
+database yet. `make signoff` has not been run from a clean checkout. Every
+miss is in signoff/pending with its figure and cause, and every run in the
+Run Table of runs/.
 
 The table gives each target against the measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r05, 9b775c4) |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r05, 9b775c4) |
-| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r08 |
-| Starting utilization | 45% (all instances over the core) | 45.00% | r08, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r08 |
-| Setup WNS at ss, placed | -0.6 ns or better | -0.401 ns | r08 |
-| Insertion delay, skew at ss, trial tree | 3.5 ns, 0.6 ns | 3.463 ns, 0.479 ns | r08 |
-| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 134 ps, 294 ps | r08 |
-| Global routing | no overflow | 28 units at macro pin edges (listed miss) | r08 |
-| Setup at ss after global route | within about 0.6 ns | -1.656 ns (TNS -13.9 ns) | r08 |
-| Detailed route | no violation | 0 before antenna repair, 77 when the route after it was stopped | r08 |
-| Setup, hold, transition, IR drop, DRC, LVS at sign-off | met | not run (no final database) | |
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r09, sign-off bench) |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r09, sign-off bench) |
+| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r09 |
+| Starting utilization | 45% (all instances over the core) | 45.00% | r09, floorplan check |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r09, sign-off goals |
+| Global routing | no overflow | 28 units at macro pin edges, cleared by the detailed router | r09 |
+| Detailed route | no violation | 0 after 12 passes | r09 |
+| Setup WNS at ss, signed off | 0 ns | -1.675 ns (TNS -35.4 ns, func) | r09 |
+| Setup at ss after global route, next floorplan | within about 0.6 ns | -0.423 ns | r10c |
+| Hold, every mode and corner | 0 ns | -0.083 ns (shift, ff); func passes | r09 |
+| Slew and capacitance | Liberty and 1.5 ns | 193 slew and 5 capacitance pins over | r09 |
+| Antenna | no violation | 149 nets | r09 |
+| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r09 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 2.292 ns, 1.011 ns (own check) | r09 |
+| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 83 ps, 579 ps at ss (own check; sign-off clocks passes) | r09 |
+| Hold buffers | under 8% of cell area | 0.45% | r09 |
+| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r09 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
+| ECO revision | SIGNOFF PASS, touches at most 2% | route stopped at 327 violations; 302 cells touched | r09 |
 
 ## Building and testing
 
@@ -71,20 +89,28 @@ coverage and mutant checks, the flow through global placement,
 four-state run with the idle clock-gate check and the scan shift simulation
 of the placed netlist, each check with its failing bad input.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the
-full sign-off (`build/signoff/full/`), the project's own checks on the final
-database and writes the hand-off views. The stages are also targets:
-`make synth`, `floorplan`, `place`, `cts`, `route` (detailed routing and the
-repair on the routed wires), `final`, `gds`, and the views `make views` (GDS,
-LEF, Liberty at ss and at ff each in a session of its own, netlist, SPEF,
-SDC) under build/flow/views/. Global route passes up to 60 units of overflow
-at macro pin edges as a listed miss and stops above that, unless
-`ALLOW_OVERFLOW=1` is given.
+CI places without the placer's timing-driven passes
+(`PLACE_TIMING_DRIVEN=0`), since none of its checks judges timing on that
+database; the full flow keeps them, and the choice is part of the stage's
+stamp.
+
+`make signoff` rebuilds both revisions from a clean checkout to GDS, runs the
+full sign-off of each (`build/signoff/full/`, `build/signoff/eco/`), the
+project's own checks on both final databases and writes the views of both.
+The stages are also targets: `make synth`, `floorplan`, `place`, `cts`,
+`route`, `final`, `gds`, and the views `make views` (GDS, LEF, Liberty at ss
+and at ff each in a session of its own, netlist, SPEF per corner, and a
+stand-alone SDC per mode) under build/flow/views/. `make -C flow
+route-repair` runs setup, hold and antenna repair on the routed wires,
+which is out of the chain (record r09). Global route passes up to 60 units
+of overflow at macro pin edges as a listed miss and stops above that,
+unless `ALLOW_OVERFLOW=1` is given.
 
 The ECO revision (60 ps hold uncertainty, 1.0 ns transition) is built from
 the routed base by `make eco` into build/eco/, with `make eco-gds`,
-`make eco-touch` (every touched instance, at most 2%) and
-`make signoff-eco` (signoff/teds_demod_eco.toml).
+`make eco-checks` (the touch check, every touched instance at most 2%, and
+the clock-tree, hold-buffer and scan-shift checks on the ECO),
+`make eco-views` and `make signoff-eco` (signoff/teds_demod_eco.toml).
 
 The own checks are `make check-clock-tree` (insertion delay, skew, clock
 slew, clock-pin slew at tt and port-register arrivals per mode and corner),
@@ -92,5 +118,6 @@ slew, clock-pin slew at tt and port-register arrivals per mode and corner),
 gate closed while idle), `make hold-buffers`, `make check-floorplan` and
 `make eco-touch`, each with a `-bad` target that must fail on a broken input
 (`make clock-gate-bad` for the gate). Other targets are `make vectors`
-(regenerates tests/cases/ from the model), `make bench` and `make early`.
+(regenerates tests/cases/ from the model), `make bench`, `make early` and
+`make layout-png` / `make layout-png-routed` (the pictures in runs/).
 The build folder is build/, which may be a link to a cache folder.
