@@ -29,7 +29,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Repair works on the base's extracted parasitics. Nets that the repair
-# changes lose them and are timed on pin loads until the ECO is extracted.
+# changes are estimated from their placement until the ECO is extracted:
+# the estimate comes first and the SPEF replaces it on every net it holds.
+# Without an estimate a changed net is timed on pin loads alone (EST-0027).
+estimate_parasitics -placement
 foreach corner [dict keys $extraction_rules] {
     set spef [file rootname $base_database]_$corner.spef
     if {![file exists $spef]} {

@@ -157,8 +157,11 @@ proc route_and_count {options} {
 }
 
 # Antenna repair on routed wires, with a route after each round that
-# placed diodes. Every cell is locked while the diodes are placed, since
-# the legalizer would otherwise move routed cells away from their wires.
+# placed diodes (a round that places none ends the repair). Every cell is
+# locked while the diodes are placed, since the legalizer would otherwise
+# move routed cells away from their wires. A net that gets a diode loses
+# its wire and is routed again from its guides, so that the router joins
+# the diode's pin.
 # Returns the antenna nets before and after, the diodes added and the
 # last count of route violations.
 proc repair_routed_antennas {block rounds margin options report markers} {
@@ -175,12 +178,31 @@ proc repair_routed_antennas {block rounds margin options report markers} {
     set nets $before
     set diodes [{*}$count_diodes $block]
     for {set round 0} {$round < $rounds && $nets > 0} {incr round} {
-        set locked [lock_cells [$block getInsts]]
-        set repaired [repair_antennas $::diode_cell -iterations 1 -ratio_margin $margin]
-        unlock_cells $locked
-        if {$repaired} {
-            set markers [route_and_count $options]
+        set present [dict create]
+        foreach inst [$block getInsts] {
+            dict set present [$inst getName] 1
         }
+        set locked [lock_cells [$block getInsts]]
+        repair_antennas $::diode_cell -iterations 1 -ratio_margin $margin -allow_congestion
+        unlock_cells $locked
+        set placed 0
+        set cleared [dict create]
+        foreach inst [$block getInsts] {
+            if {[dict exists $present [$inst getName]] || [[$inst getMaster] getName] ne $::diode_cell} continue
+            incr placed
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+                    || [dict exists $cleared [$net getName]]} continue
+                dict set cleared [$net getName] 1
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        puts "antenna round [expr {$round + 1}]: $nets nets, $placed diodes placed, [dict size $cleared] nets to route again"
+        if {!$placed} break
+        set markers [route_and_count $options]
         set nets [check_antennas -report_file $report]
     }
     return [list $before $nets [expr {[{*}$count_diodes $block] - $diodes}] $markers]

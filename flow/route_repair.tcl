@@ -18,7 +18,8 @@ file mkdir $build/reports
 # ==========================================================================
 
 # Repair works on the extracted wires. Nets that it changes are estimated
-# from their placement until the finish stage extracts them again.
+# from their placement until the finish stage extracts them again (below,
+# after the clock gate copies are split).
 read_extracted $build/reports/route_repair_before
 
 set cells_before [cell_record $block]
@@ -100,12 +101,26 @@ foreach line $split_gates {
     puts "  $line"
 }
 
+# Every net is estimated from its placement and the SPEF then replaces the
+# estimate on each net it holds. Without an estimate the resizer times a
+# net that it changes on pin loads alone (EST-0027), which in run r12b left
+# a chain of its own wire buffers at 2.46 ns of slew and 133 fF after the
+# route. The estimate follows the split, since the estimator stops on nets
+# made in the database after it (EST-0104).
+estimate_parasitics -placement
+foreach corner [dict keys $extraction_rules] {
+    read_spef -corner $corner $build/reports/route_repair_before_$corner.spef
+}
+
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
+# The route below moves every net, so setup repair aims 0.2 ns past zero
+# here: run r12b reached +0.106 ns before its route and -0.103 ns after it.
+set route_repair_setup_margin 0.2
+repair_timing -setup -setup_margin $route_repair_setup_margin -max_passes $repair_passes
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin
@@ -151,7 +166,16 @@ global_route -end_incremental -allow_congestion -verbose \
 set route_options [list -via_in_pin_top_layer [lindex $signal_layers end] \
     -output_drc $build/reports/route_repair_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 set markers [route_and_count $route_options]
-set antenna_nets [check_antennas -report_file $build/reports/antenna_route_repair.rpt]
+set antenna_rerouted [check_antennas -report_file $build/reports/antenna_route_repair_rerouted.rpt]
+
+# The diodes above were placed for the wires before the new route, which
+# left 87 antenna nets in run r12b. Up to two rounds of diodes follow on
+# the new wires, with no margin, each with a route that keeps every other
+# wire and guide. The database before them is kept beside the stage.
+write_db $build/5_3_route_repair_rerouted.odb
+set antenna_rounds_routed 2
+lassign [repair_routed_antennas $block $antenna_rounds_routed $antenna_margin_route $route_options \
+    $build/reports/antenna_route_repair.rpt $markers] - antenna_nets diodes_routed markers
 
 # ==========================================================================
 # Report
@@ -167,8 +191,8 @@ foreach label {"setup WNS ss ns" "setup TNS ss ns" "hold WNS ff ns" "slew pins" 
 puts $out "gate copies split [llength $split_gates]"
 puts $out "cells touched     $touched_cells"
 puts $out "DRC markers       $markers"
-puts $out "antenna nets      $antenna_before before repair, $antenna_nets after the route"
-puts $out "diodes added      $diodes_added"
+puts $out "antenna nets      $antenna_before before repair, $antenna_rerouted after the route, $antenna_nets after the routed rounds"
+puts $out "diodes added      $diodes_added before the route, $diodes_routed on the new wires"
 close $out
 puts [exec cat $build/reports/route_repair.rpt]
 
