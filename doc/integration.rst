@@ -266,7 +266,10 @@ shows.
    ECO       production                  build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
    ========  ==========================  ================  ===========  ==========  ============================
 
-The ECO revision is made by flow/eco.tcl on the base's routed database. Its
+The ECO revision is made on the base's routed database in two stages:
+flow/eco.tcl repairs transition and hold and writes the repaired database
+with the touched nets unrouted, and flow/eco_route.tcl routes those nets
+with every other wire kept, then places fill and writes the views. Its
 netlist, placement and clock-tree structure are frozen. Clock buffers may be
 resized, and at most 2% of the instances may be added, resized or moved a
 few sites (``make eco-touch`` lists them). Ports, pins and outline are kept,

@@ -21,6 +21,7 @@ $(BUILD_ECO)/stamps/$(1).md5: FORCE
 endef
 
 $(eval $(call eco_stamp,eco,$(ROUTE_TCL) $(SDC_ALL) $(ROOT)/flow/route_procs.tcl $(ROOT)/flow/eco.tcl))
+$(eval $(call eco_stamp,eco_route,$(ROUTE_TCL) $(SDC_ALL) $(ROOT)/flow/route_procs.tcl $(ROOT)/flow/eco_route.tcl))
 
 # ==========================================================================
 # ECO database
@@ -31,9 +32,14 @@ $(eval $(call eco_stamp,eco,$(ROUTE_TCL) $(SDC_ALL) $(ROOT)/flow/route_procs.tcl
 ECO_OPENROAD = cd $(ROOT) && BUILD=$(BUILD) BUILD_ECO=$(BUILD_ECO) BASE_DATABASE=$(BASE_DB) THREADS=$(THREADS) \
 	openroad -no_init -no_splash -exit -threads $(THREADS)
 
-$(BUILD_ECO)/final.odb: $(BUILD_ECO)/stamps/eco.md5 $(BASE_DB) $(KIT)
+# Repair stage: the repaired database with the touched nets unrouted, and
+# their guides. Route stage: the touched nets routed, fill and views.
+$(BUILD_ECO)/eco_repaired.odb: $(BUILD_ECO)/stamps/eco.md5 $(BASE_DB) $(KIT)
 	@mkdir -p $(BUILD_ECO)/logs
 	$(ECO_OPENROAD) -log $(BUILD_ECO)/logs/eco.log flow/eco.tcl
+
+$(BUILD_ECO)/final.odb: $(BUILD_ECO)/stamps/eco_route.md5 $(BUILD_ECO)/eco_repaired.odb
+	$(ECO_OPENROAD) -log $(BUILD_ECO)/logs/eco_route.log flow/eco_route.tcl
 
 eco: $(BUILD_ECO)/final.odb
 

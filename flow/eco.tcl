@@ -1,6 +1,10 @@
 # ==========================================================================
-# eco.tcl : hold and transition ECO on the routed base
+# eco.tcl : hold and transition ECO on the routed base, repair stage
 # ==========================================================================
+
+# Writes eco_repaired.odb (the base with the repairs, the touched nets'
+# wires removed), the touched nets' guides and the figures before repair.
+# eco_route.tcl routes the touched nets on it.
 
 source flow/load.tcl
 source flow/route_procs.tcl
@@ -28,11 +32,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Repair works on the base's extracted parasitics. Nets that the repair
-# changes are estimated from their placement until the ECO is extracted:
-# the estimate comes first and the SPEF replaces it on every net it holds.
-# Without an estimate a changed net is timed on pin loads alone (EST-0027).
-estimate_parasitics -placement
+# Repair works on the base's extracted parasitics.
 foreach corner [dict keys $extraction_rules] {
     set spef [file rootname $base_database]_$corner.spef
     if {![file exists $spef]} {
@@ -96,11 +96,15 @@ foreach inst $decaps {
 }
 puts "fill and [llength $decaps] decaps removed"
 
-# Incremental routing follows every change from here on
-foreach {layer adjustment} $route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
+# Nets that the repair changes are estimated from their placement until the
+# ECO is extracted: every net is estimated and the base's SPEF then replaces
+# the estimate on each net it holds. Without an estimate a changed net is
+# timed on pin loads alone (EST-0027). The estimate follows the removal of
+# the fill, since the estimator stops on cells removed after it (EST-0104).
+estimate_parasitics -placement
+foreach corner [dict keys $extraction_rules] {
+    read_spef -corner $corner [file rootname $base_database]_$corner.spef
 }
-global_route -start_incremental
 
 # ==========================================================================
 # Transition
@@ -219,78 +223,70 @@ dict for {name net} $clock_nets {
 legalize_changed $block $base_cells
 
 # ==========================================================================
-# Routing
+# Guides of the touched nets
 # ==========================================================================
 
+# The global router counts every detailed-routed wire present when it
+# starts as used room. On the routed base that left the touched nets of the
+# r09 trial no room near their pins, and their guides went round by
+# millimetres (_005586_ from 260 um to 3,130 um). A trial on run r12's
+# routed database moved 191 cells: with the wires present the incremental
+# route gave the 561 touched nets 72.9 mm of guides for 43.4 mm of
+# half-perimeter, with no wire present 47.9 mm.
+#
+# So the repaired database is written with every untouched wire, and the
+# guides of the touched nets come from a global route of every net on a
+# copy in memory with no wire left; eco_route.tcl puts them on the touched
+# nets of the written database. The route takes the base stage's ten
+# congestion iterations. In trial e13 on r12a the 620 touched nets of the
+# base took 121.5 mm of guides this way, against 125.6 mm in the base.
+# The database is renamed to eco_repaired.odb once the guides are written.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq
+        [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
 lassign [clear_touched_wires $block $base_cells] touched_cells touched_nets
 puts "touched: $touched_cells cells, $touched_nets nets to route again"
+write_db $eco_build/eco_repaired_partial.odb
+set out [open $eco_build/eco_before.txt w]
+puts $out "# Figures of the base before the ECO, and the cells and nets it touched, from flow/eco.tcl"
+puts $out [list before {*}$before]
+puts $out [list touched $touched_cells $touched_nets]
+close $out
 
-# The incremental router sees only the touched nets, and any overflow on
-# them is left to the detailed router and the sign-off routing check.
-global_route -end_incremental -allow_congestion -verbose \
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $eco_build/reports/congestion_eco.rpt
 
-set route_options [list -via_in_pin_top_layer [lindex $signal_layers end] \
-    -output_drc $eco_build/reports/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
-set markers [route_and_count $route_options]
-
-# ==========================================================================
-# Antennas
-# ==========================================================================
-
-lassign [repair_routed_antennas $block $antenna_rounds $antenna_margin_route $route_options \
-    $eco_build/reports/antenna_route.rpt $markers] antenna_before antenna_nets diodes_added markers
-
-# ==========================================================================
-# Fill
-# ==========================================================================
-
-# The conb_1 padding is for legalization only. Fill abuts every cell, as
-# in the finish stage, and check_placement would count it against the
-# padding.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement [concat $decap_cells $fill_cells]
-global_connect
-check_placement
-
-# ==========================================================================
-# Views
-# ==========================================================================
-
-write_routed_views $block $eco_build
-
-# ==========================================================================
-# Report
-# ==========================================================================
-
-# Both corners, func mode. The touches are counted by eco_touch.tcl.
-set after [figures]
-set report $eco_build/reports/eco.rpt
-set out [open $report w]
-puts $out [format "%-22s %10s %10s" "" base eco]
-foreach label {"slew violations" "setup WNS ss (ns)" "hold WNS ss (ns)" "hold WNS ff (ns)" "hold endpoints"} \
-        old $before new $after {
-    set style [expr {[string match *WNS* $label] ? "%10.3f" : "%10d"}]
-    puts $out [format "%-22s $style $style" $label $old $new]
+set out [open $eco_build/eco_guides.txt w]
+puts $out "# Guides of the nets touched by the ECO, from flow/eco.tcl: net layer via_layer x1 y1 x2 y2 congested"
+set guides 0
+dict for {name net} $touched {
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via [$guide getViaLayer]
+        puts $out [list $name [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        incr guides
+    }
 }
-puts $out [format "%-22s %10s %10d" "repaired cells" "" $touched_cells]
-puts $out [format "%-22s %10s %10d" "DRC markers" "" $markers]
-puts $out [format "%-22s %10s %10d" "antenna nets" "" $antenna_nets]
 close $out
-puts [exec cat $report]
-
-lassign $after slews setup hold_ss hold_ff
-if {$slews > 0} {
-    puts "MISS eco: $slews transition violations at $::MAX_TRANSITION ns"
-}
-if {$setup < 0.0} {
-    puts [format "MISS eco: setup WNS at ss %.3f ns" $setup]
-}
-if {min($hold_ss, $hold_ff) < 0.0} {
-    puts [format "MISS eco: hold WNS %.3f ns at ss, %.3f ns at ff" $hold_ss $hold_ff]
-}
-
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
-report_checks -scenes ss -path_delay min -group_path_count 5 -format end >> $report
-report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "guides of [dict size $touched] touched nets written: $guides"
+file rename -force $eco_build/eco_repaired_partial.odb $eco_build/eco_repaired.odb

@@ -1,0 +1,149 @@
+# ==========================================================================
+# eco_route.tcl : hold and transition ECO on the routed base, route stage
+# ==========================================================================
+
+# Routes the nets that eco.tcl touched on eco_repaired.odb, keeping every
+# other wire, then fill, views and the report.
+
+source flow/load.tcl
+source flow/route_procs.tcl
+
+set eco_build [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
+foreach file {eco_repaired.odb eco_guides.txt eco_before.txt} {
+    if {![file exists $eco_build/$file]} {
+        fail "no $eco_build/$file from the ECO repair stage"
+    }
+}
+read_views
+read_db $eco_build/eco_repaired.odb
+set block [ord::get_db_block]
+
+set ::HOLD_UNCERTAINTY 0.06
+set ::MAX_TRANSITION   1.0
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+proc figures {} {
+    return [list [sta::max_slew_violation_count] [sta::worst_slack -scene ss -max] \
+        [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min] [sta::endpoint_violation_count min]]
+}
+set in [open $eco_build/eco_before.txt]
+while {[gets $in line] >= 0} {
+    switch -- [lindex $line 0] {
+        before  { set before [lrange $line 1 end] }
+        touched { lassign [lrange $line 1 end] touched_cells touched_nets }
+    }
+}
+close $in
+if {![info exists before] || ![info exists touched_cells]} {
+    fail "eco_before.txt: no figures before the ECO or no touched count"
+}
+
+# ==========================================================================
+# Guides
+# ==========================================================================
+
+# Each touched net takes the guides that eco.tcl found for it on a copy with
+# no wire; every other net keeps its wire and its guides.
+set guides [dict create]
+set in [open $eco_build/eco_guides.txt]
+while {[gets $in line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[llength $line] != 8} {
+        fail "eco_guides.txt: unparsed line: $line"
+    }
+    dict lappend guides [lindex $line 0] [lrange $line 1 end]
+}
+close $in
+set tech [[ord::get_db] getTech]
+set count 0
+dict for {name list} $guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "eco_guides.txt: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+        fail "touched net $name still has a wire"
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach guide $list {
+        lassign $guide layer via x1 y1 x2 y2 congested
+        set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+        odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+        incr count
+    }
+}
+puts "guides placed: $count on [dict size $guides] touched nets"
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+set route_options [list -via_in_pin_top_layer [lindex $signal_layers end] \
+    -output_drc $eco_build/reports/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
+set markers [route_and_count $route_options]
+
+# ==========================================================================
+# Antennas
+# ==========================================================================
+
+lassign [repair_routed_antennas $block $antenna_rounds $antenna_margin_route $route_options \
+    $eco_build/reports/antenna_route.rpt $markers] antenna_before antenna_nets diodes_added markers
+
+# ==========================================================================
+# Fill
+# ==========================================================================
+
+# The conb_1 padding is for legalization only. Fill abuts every cell, as
+# in the finish stage, and check_placement would count it against the
+# padding.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+check_placement
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+write_routed_views $block $eco_build
+
+# ==========================================================================
+# Report
+# ==========================================================================
+
+# Both corners, func mode. The touches are counted by eco_touch.tcl.
+set after [figures]
+set report $eco_build/reports/eco.rpt
+set out [open $report w]
+puts $out [format "%-22s %10s %10s" "" base eco]
+foreach label {"slew violations" "setup WNS ss (ns)" "hold WNS ss (ns)" "hold WNS ff (ns)" "hold endpoints"} \
+        old $before new $after {
+    set style [expr {[string match *WNS* $label] ? "%10.3f" : "%10d"}]
+    puts $out [format "%-22s $style $style" $label $old $new]
+}
+puts $out [format "%-22s %10s %10d" "repaired cells" "" $touched_cells]
+puts $out [format "%-22s %10s %10d" "DRC markers" "" $markers]
+puts $out [format "%-22s %10s %10d" "antenna nets" "" $antenna_nets]
+close $out
+puts [exec cat $report]
+
+lassign $after slews setup hold_ss hold_ff
+if {$slews > 0} {
+    puts "MISS eco: $slews transition violations at $::MAX_TRANSITION ns"
+}
+if {$setup < 0.0} {
+    puts [format "MISS eco: setup WNS at ss %.3f ns" $setup]
+}
+if {min($hold_ss, $hold_ff) < 0.0} {
+    puts [format "MISS eco: hold WNS %.3f ns at ss, %.3f ns at ff" $hold_ss $hold_ff]
+}
+
+report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
+report_checks -scenes ss -path_delay min -group_path_count 5 -format end >> $report
+report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
