@@ -179,6 +179,18 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin
 
 # ==========================================================================
+# Setup
+# ==========================================================================
+
+# The ECO keeps setup at or above zero at ss. A base that misses it (run
+# r13: -0.059 ns at two MRC endpoints after its route repair) is repaired
+# here in func, before hold, 0.1 ns past zero on the base's wires.
+set eco_setup_margin 0.1
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# ==========================================================================
 # Hold
 # ==========================================================================
 

@@ -91,7 +91,10 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-lassign [repair_routed_antennas $block $antenna_rounds $antenna_margin_route $route_options \
+# Two rounds of diodes, as in the route repair stage: in trial e13 the route
+# left 124 antenna nets against 101 in its base.
+set eco_antenna_rounds 2
+lassign [repair_routed_antennas $block $eco_antenna_rounds $antenna_margin_route $route_options \
     $eco_build/reports/antenna_route.rpt $markers] antenna_before antenna_nets diodes_added markers
 
 # ==========================================================================
