@@ -79,21 +79,21 @@ table lists them in the form of the first.
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
    No.   Failing case                                Severity  Fix                                                         Covered by                                          State
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
-   R10   Starting utilization read as standard       high      Utilization is every instance over the core. At 45% the     Floorplan check in CI; global route before          r12a: floorplan check passes (45.00%),
+   R10   Starting utilization read as standard       high      Utilization is every instance over the core. At 45% the     Floorplan check in CI; global route before          r13: floorplan check passes (45.00%),
          cells over the core outside the macros                core is 3,271.1 by 2,059.0 um. Grid RAMs north, a-priori    detailed routing; die area and aspect goals in      6.889 mm2 and 1.58 in the goals check;
-         left the logic in 100 to 150 um channels;             RAMs south packed east, anchor and sums RAMs in the         the full sign-off run                               global route leaves 37 units at pin
+         left the logic in 100 to 150 um channels;             RAMs south packed east, anchor and sums RAMs in the         the full sign-off run                               global route (r12) leaves 37 units at pin
          global route overflowed at every size                 middle of one band (Slot Demodulator Datasheet, 9.1, 9.2).                                                      edges, cleared by the detailed router
-   R11   The tree misses 3.5 ns on the larger        high      Grid capture registers on the free clock (commit 9b775c4),  ``make check-clock-tree`` on the trial tree and     r12a, routed and extracted: 3.457 ns at
-         outline: far sinks 4.1 to 4.45 mm from                decoder pins in the lower half of the band, strip east of   on the routed database, every corner and mode;      ss passes the cap, skew 0.570 ns passes
-         the entry, a gate adds 0.4 to 0.8 ns                  the north row closed, ``buf_16`` trunk along the south      stage delays in run r08                             0.6 ns (own check); clock-pin slew at tt
-                                                               part of the band, ``clkbuf_16`` leaves.                                                                         0.178 ns misses 0.150 ns behind two gate
-                                                                                                                                                                               copies, as in sign-off clocks
+   R11   The tree misses 3.5 ns on the larger        high      Grid capture registers on the free clock (commit 9b775c4),  ``make check-clock-tree`` on the trial tree and     r13, routed and extracted: 3.454 ns at ss
+         outline: far sinks 4.1 to 4.45 mm from                decoder pins in the lower half of the band, strip east of   on the routed database, every corner and mode;      passes the cap, skew 0.572 ns passes 0.6
+         the entry, a gate adds 0.4 to 0.8 ns                  the north row closed, ``buf_16`` trunk along the south      stage delays in run r08                             ns, clock-pin slew at tt 0.142 ns (own
+                                                               part of the band, ``clkbuf_16`` leaves.                                                                         check); sign-off clocks items pass (141.7
+                                                                                                                                                                               ps)
    R12   AXI pins east of the south row face         medium    AXI pins and ``irq`` in the span west of the south row;     Floorplan check (pin sides) in CI; global route     floorplan check passes; no overflow at
          macro edges once the row is packed east               the pin script and the floorplan check read the span from   congestion at the south edge                        the south-west span (r08)
                                                                the same settings.
-   S5    The base closed without margin exceeds      high      Base repair aims at 0.07 ns of hold (0.04 + 0.03) and       Timing of the routed base with the ECO revision's   not measured on r12; on r09 the base had
-         the ECO's 2% touch limit: every endpoint              0.99 ns of transition while its constraints keep 0.04 ns    constraints at ss and ff in both modes, and the     368 slew and 5 capacitance violations
-         with 0 to 20 ps of hold slack and every               and 1.5 ns.                                                 count of instances that the ECO would touch         and 2 hold endpoints at the ECO limits;
-         net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  the ECO touched 302 cells (0.4%), but its
-                                                                                                                                                                               route was stopped
+   S5    The base closed without margin exceeds      high      Base repair aims at 0.07 ns of hold (0.04 + 0.03) and       Timing of the routed base with the ECO revision's   r13 at the ECO limits: 282 pins over 1.0
+         the ECO's 2% touch limit: every endpoint              0.99 ns of transition while its constraints keep 0.04 ns    constraints at ss and ff in both modes, and the     ns, setup -0.059 ns, one hold endpoint
+         with 0 to 20 ps of hold slack and every               and 1.5 ns.                                                 count of instances that the ECO would touch         (the both-corner reading); the ECO touched
+         net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  92 of 73,081 base cells (0.13%) and left
+                                                                                                                                                                               66 pins over 1.0 ns (record r13)
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

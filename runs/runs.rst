@@ -39,6 +39,7 @@ parasitics in r07. Hold is at ff.
    r11   ecb594b  10          global route         -0.423    -2.6       -0.545    30 (GR)         --   --          66,659
    r12a  c0a7dab  10          sign-off (GDS)       -0.285    -0.9       +0.032    37 (GR)         0    460,510     66,659
    r12b  1248b50  10          sign-off, partial    -0.103    -0.1       pass      37 (GR)         --   --          66,659
+   r13   d5c6b47  10          sign-off (GDS)       -0.059    -0.1       +0.036    37 (GR)         0    462,941     66,659
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -71,7 +72,10 @@ route. Runs r12a and r12b are the closure pass of record r12: shift-mode
 hold repair, tap levelling on the global route and longer setup repair,
 with timing and hold from the sign-off command as in r09 (Hold is the worst
 of every mode and corner). r12a goes from the detailed route to GDS, r12b
-through the route repair stage.
+through the route repair stage. Run r13 (record r13) reruns the route
+repair from r12's detailed route with placement estimates under the SPEF
+and two antenna rounds on the new wires, and is the first run recorded in
+runs/signoff.csv since r09; its timing and hold are the sign-off command's.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -67,8 +67,21 @@ set clock_net [[$block findBTerm clk] getNet]
 if {[$clock_net getWire] ne "NULL"} {
     # extract_parasitics keeps its result in the extractor. The timer sees
     # it only once it is written and read back as SPEF.
+    # ss takes the kit's maximum RC rules and ff its minimum, as the flow
+    # does; tt takes the nominal rules beside them. Until run r13 tt took
+    # the maximum rules, which read the clock-pin slew 9 ps higher than
+    # the sign-off command's typical corner (r13: 0.151 ns here against
+    # its 141.7 ps; 0.142 ns with the nominal rules).
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [dict get $extraction_rules [expr {$corner eq "tt" ? "ss" : $corner}]]
+    if {$corner eq "tt"} {
+        set rules [string map {.max. .nom.} [dict get $extraction_rules ss]]
+        if {![file exists $rules]} {
+            fail "parasitics: no nominal extraction rules $rules"
+        }
+    } else {
+        set rules [dict get $extraction_rules $corner]
+    }
+    extract_parasitics -ext_model_file $rules
     set spef [file join [file dirname $database] clock_tree_check_[pid].spef]
     write_spef $spef
     if {![file exists $spef]} {

@@ -1,0 +1,237 @@
+.. ===========================================================================
+.. r13_route_repair_eco.rst : route repair and ECO route on the r12 base
+.. ===========================================================================
+
+==================================================
+r13: Route Repair Rerun and the ECO Route
+==================================================
+
+1. Runs
+=======
+
+Run r13 restarts from the detailed route of r12 (the database of r12a and
+r12b) and runs the route repair, finish and GDS stages again with the
+changes of section 2 (commits d5c6b47 and c2a1681), at 10 threads.
+
+Trial e13 runs the two ECO stages of section 3 on r12a's final database as
+the base, at 4 threads, beside r13. It tests the ECO route; r12a is not the
+base of record.
+
+2. Route Repair
+===============
+
+Parasitics of changed nets. The route repair stage of r12b read the
+extracted SPEF with no estimate behind it. The resizer then timed every net
+that repair_design or repair_timing changed on its pin loads alone
+(EST-0027, "no estimated parasitics. Using wire load models"): the chain of
+wire buffers that repair_design placed on the slew miss of r12a went out at
+2.46 ns of slew and 133 fF after the route. The stage now estimates every
+net from its placement and reads the SPEF over the estimate. The estimate
+comes after the split of the gate copies, because the estimator stops on a
+net made in the database after it (EST-0104, seen once in r13's first
+start). A test on r12's routed database showed the difference: with the
+SPEF alone the unannotated drivers went from 1,129 (tie cells and unused
+SRAM outputs) to 1,137 and 8 partly annotated after repair_design, with the
+estimate under it they stayed at 1,129.
+
+Setup margin. r12b reached +0.106 ns on the extracted wires before its
+route and -0.103 ns after it. Setup repair in this stage now aims 0.2 ns
+past zero.
+
+Antenna diodes on the new wires. r12b placed 427 diodes on the wires of
+the detailed route and then routed every net again, which left 87 antenna
+nets on the new wires. After the route, up to two rounds of diodes now
+follow on the new wires, with no margin. A net that gets a diode loses its
+wire and is routed from its guides; every other wire and guide is kept, so
+the router resumes rather than starting over. The database before those
+rounds is kept as 5_3_route_repair_rerouted.odb.
+
+3. ECO Route
+============
+
+The incremental global route of the ECO gave touched nets guides that went
+round by millimetres (record r12, section 7). A trial on r12's routed
+database moved 191 cells by 13.8 um and routed their 561 nets again with
+the base's layer adjustments. The next table gives the guides of those
+nets (sum of the lengths of the guide boxes) against their half-perimeter
+of 43.4 mm; in the base the same nets had guides about 1.12 times their
+half-perimeter.
+
+.. table:: Incremental global route of 561 nets on r12's routed database
+
+   ================================================  ===============
+   Case                                              Guides, mm
+   ================================================  ===============
+   Wires and guides present                          72.9
+   Every guide removed before the incremental start  72.9
+   Every wire removed after the incremental start    72.9
+   No layer adjustment                               64.5
+   Non-incremental route of the 561 nets alone       62.9
+   Every wire removed before the incremental start   47.9
+   ================================================  ===============
+
+The global router counts every detailed-routed wire present when it starts
+as used room. On a routed database that leaves little room near the
+touched pins, and the touched nets go round. The ECO is now two stages:
+flow/eco.tcl repairs without an incremental route, writes the repaired
+database with the touched nets unrouted and every other wire kept, then
+routes every net globally on its copy in memory with no wire left and
+writes the touched nets' guides; flow/eco_route.tcl puts those guides on
+the touched nets and routes them, keeping every other wire and guide.
+
+In trial e13 the 620 touched nets that the base already had took 121.5 mm
+of guides against 125.6 mm in the base; one net gained more than 300 um.
+The route repair stage starts its incremental route with the wires present
+as well (it removes them only before the route). In r12b its new nets had
+guides 1.13 times their half-perimeter and no net already in the base
+gained more than 300 um, so it was left as it is; r13 is measured in
+section 4.
+
+4. Route Repair of r13
+======================
+
+The stage ran 83 minutes at 10 threads. The next table gives its steps.
+
+.. table:: Route repair of r13 (reports/route_repair.rpt and the stage log)
+
+   ======================================  =========================================
+   Step                                    Result
+   ======================================  =========================================
+   Extracted timing before repair          setup -0.287 ns at ss (TNS -0.91 ns),
+                                           2 slew and 4 capacitance pins
+   Gate copies split                       2 (0.286 and 0.255 ns at ss, 4 of 7
+                                           registers each to the new copy)
+   repair_design                           214 resized, 7 buffers (239 slew and 6
+                                           capacitance findings)
+   Setup repair, 0.2 ns margin             -0.092 to +0.225 ns, 19 resized,
+                                           2 buffers
+   Hold repair, both corners               5 buffers; -0.600 ns left at
+                                           u_axi_regs.s_axi_rdata[29] SCD, the
+                                           both-corner reading of record r12
+   Diodes on the wires before the route    428 (118 antenna nets)
+   Cells touched, legalization             677 cells, 858 nets; at most 73.5 um
+   Route of every signal net               clean after 14 passes (40,336, 25,276,
+                                           23,165, 5,921, 1,528, ... 27, 27, 0);
+                                           75 antenna nets
+   Antenna round 1                         139 diodes on 75 nets; route clean
+                                           after 9 passes; 11 nets
+   Antenna round 2                         24 diodes on 11 nets; route clean
+                                           after 5 passes; 2 nets
+   Finish, extracted                       setup -0.059 ns at ss (2 endpoints),
+                                           no slew pin, 3 capacitance pins
+   ======================================  =========================================
+
+Each route on the routed database found about 1,100 nets whose wires the
+router could not read back (DRT-1010, zero-extension path ends) and routed
+them again from their guides, as route_and_count does since record r12.
+In each antenna round repair_antennas also routed its nets globally again
+(GRT-0009, 75 and 11 nets) before their wires were removed. No net of
+r13's database has guides more than 300 um longer than in r12a.
+
+Against r12b the changes gained: slew pins 11 to 0, capacitance pins 7 to
+3, antenna nets 87 to 2, setup -0.103 to -0.059 ns, and both gate-copy
+clock nets routed. The setup and capacitance misses come from the route of
+every net after the repair: the repair timed the wires of r12's route, and
+the new route laid u_anchor_ram dout1[0] at 53.6 fF (its pin limit is
+27.56 fF) and the two MRC paths slower than they were.
+
+5. Sign-off of r13
+==================
+
+``signoff run signoff/teds_demod.toml -j 8 --record`` on r13 (excerpt
+runs/r13_signoff.txt, 72 minutes, DRC 70 minutes of it) ends SIGNOFF FAIL
+with 25 checks passing. The figures went to runs/signoff.csv.
+
+.. table:: Sign-off of r12a and r13
+
+   ============  ==============================  ==============================
+   Check         r12a                            r13
+   ============  ==============================  ==============================
+   slack         setup -0.285 ns, 9 endpoints    setup -0.059 ns, 2 endpoints
+                                                 (TNS -0.077 ns); hold +0.036 ns
+   electrical    2 slew, 4 capacitance pins      0 slew, 3 capacitance pins
+                                                 (SRAM data-out, 53.6 fF for
+                                                 27.56)
+   antenna       101 nets                        2 nets
+   clocks        fail, 165.8 ps at tt            items pass (141.7 ps at tt);
+                                                 fails on the stale pending row
+   record        fail (r09 figures)              written (--record)
+   drc, lvs      pass                            pass
+   ============  ==============================  ==============================
+
+The clocks check failed only because signoff/pending still held r12a's row
+for the clock-pin slew ("nothing fails under the pending row ... remove
+the row"). The row is removed.
+
+Own checks on r13's final database: the clock tree check passes in both
+modes at every corner (ss: insertion 3.454 ns, skew 0.572 ns, port
+registers 0.265 ns about the mean; tt clock-pin slew 0.142 ns), hold
+buffers are 0.44% of the standard-cell area, and the scan shift passes
+through 8 chains of 517 to 518 flops. Each bad input fails. The clock tree
+check first read 0.151 ns at tt and failed: it extracted tt with the
+maximum RC rules of ss. It now takes the kit's nominal rules for tt
+(scripts/clock_tree_check.tcl), which gives 0.142 ns against the sign-off
+command's 141.7 ps. The bad input of that check runs on the tree stage's
+database, which is estimated, so the changed extraction path has no bad
+input of its own.
+
+6. ECO Revision on r13
+======================
+
+``make eco`` ran the two ECO stages on r13's final database at 6 threads
+(repair about 7 minutes, route 71 minutes).
+
+.. table:: ECO stages on r13 (build/eco/reports/eco.rpt and the logs)
+
+   ======================================  =========================================
+   Step                                    Result
+   ======================================  =========================================
+   Base at the ECO limits                  282 pins over 1.0 ns, setup -0.059 ns,
+                                           hold ss +0.190 ns, ff -0.608 ns (the
+                                           both-corner reading, one endpoint)
+   Clock drivers resized                   0
+   repair_design, 3% margin                84 slew and 7 capacitance findings;
+                                           67 resized, 3 buffers
+   Setup repair, 0.1 ns margin             +0.034 to +0.111 ns, 2 resized
+   Hold repair                             no buffer (the one endpoint is the
+                                           both-corner reading)
+   Touched                                 72 cells, 229 nets; legalization at
+                                           most 21 um
+   Guides from the route with no wire      6,822 boxes on the 229 nets
+   Route of the touched nets               clean after 8 passes (5,220 ... 9, 9,
+                                           0), with 1,105 unreadable nets routed
+                                           again from their guides; 12 antenna
+                                           nets
+   Antenna rounds                          18 diodes, route clean in 7 passes,
+                                           1 net; 2 diodes, route clean in 6
+                                           passes, 0 nets
+   After the ECO, extracted                setup +0.055 ns at ss, 66 pins over
+                                           1.0 ns, hold ff -0.618 ns (both-corner
+                                           reading)
+   ======================================  =========================================
+
+The ECO met setup and the antenna rule. The touch check (``make
+eco-touch``) counts 92 of 73,081 base cells touched, 0.13% against the 2%
+budget: the 72 cells of the repair and the 20 diodes of the antenna rounds. It did not meet the transition cap: 66 pins remain over
+1.0 ns. A timing session on each database read these pins:
+
+.. table:: Slew at ss of some of the 66 pins, base and ECO
+
+   ==========================================  ========  ========
+   Pin                                         Base ns   ECO ns
+   ==========================================  ========  ========
+   u_grid_store.u_grid_ram3.u_macro/web0       1.493     1.487
+   u_anchor_est.u_anchor_ram.u_macro/din0[6]   1.169     1.167
+   _119593_/A (u_anchor_est.sums_read[14])     1.172     1.170
+   _122370_/X                                  0.957     1.306
+   _062347_/X                                  0.985     1.149
+   ==========================================  ========  ========
+
+Some nets over the cap were not changed by repair_design at all, and some
+that passed before the ECO route fail after it (the route of the touched
+and unreadable nets lays them longer). Neither cause was taken further in
+this run.
+
+The first pin of the table is on net15645, the write enable of the grid
+RAMs of the north row: one buf_16 drives the web0 pins of u_grid_ram2 and
+u_grid_ram3 and 44 antenna diodes that the base flow placed on that net.

@@ -7,7 +7,7 @@ two-branch MRC equalization, max-log demapping and decision-directed anchor
 refinement, exchanging LLRs with the turbo decoder on each pass. It is one flat
 level of about 66,000 cells at `CHEST_WIDTH` 10 and nine 512x32 SRAMs.
 
-![Routed layout of run r12a, cells coloured by unit](runs/layout_routed.png)
+![Routed layout of run r13, cells coloured by unit](runs/layout_routed.png)
 
 The doc/ folder holds the Slot Demodulator Datasheet (the specification), the
 Interface Datasheet (ports, registers and transfer rules), the Integration
@@ -20,57 +20,55 @@ The design is **not signed off**. RTL is frozen at commit 45713c4; its one
 change since, putting the grid RAM capture registers on the free clock, has
 the reason of review finding R11 (commit 9b775c4).
 
-Run r12a took the revised outline (45% starting utilization over every
-instance, die 3,295.9 by 2,090.1 um) with the soft blockage north of the
-centre pair to GDS and through the full sign-off run in both modes at ss,
-ff and tt (record runs/r12_closure_pass.rst, excerpt runs/r12a_signoff.txt).
-It ends SIGNOFF FAIL: 25 checks pass, clocks fails on the clock-pin slew at
-tt (165.8 ps for 150 ps, 8 pins behind two gate copies), record fails
-because runs/signoff.csv still holds r09's figures, and slack, electrical
-and antenna are open on their pending rows. Function, equivalence and rtl
-on the final netlist, structure, crossings, constraints, power, IR drop,
-placement, macros, grid, routing, DRC and LVS pass. Open are setup at ss in
-func (-0.285 ns, 9 endpoints in the MRC, against -1.675 ns in r09), 2 pins
-over the 1.5 ns slew and 4 over their capacitance, and 101 nets that break
-the antenna rule. Hold passes in both modes at every corner, the shift-mode
-misses of r09 included.
+Run r13 is the run of record (record runs/r13_route_repair_eco.rst,
+excerpt runs/r13_signoff.txt). It takes the detailed route of r12 (the
+revised outline, 45% starting utilization over every instance, die
+3,295.9 by 2,090.1 um, the soft blockage north of the centre pair) through
+the route repair stage, which now times the nets it changes on placement
+estimates under the extracted SPEF, routes every signal net again and
+places antenna diodes on the new wires in two rounds, then to GDS and
+through the full sign-off run in both modes at ss, ff and tt. It ends
+SIGNOFF FAIL: 25 checks pass; clocks fails only because the pending row of
+r12a's clock-pin slew was still listed (the row is removed, the items
+pass); slack, electrical and antenna are open on their pending rows. Open
+are setup at ss in func (-0.059 ns at two MRC endpoints, against -0.285 ns
+in r12a), 3 SRAM data-out pins over their 27.56 fF (worst 53.6 fF) and 2
+nets that break the antenna rule (101 in r12a). No pin is over the slew
+limit. Function, equivalence and rtl on the final netlist, structure,
+crossings, constraints, power, IR drop, placement, macros, grid, routing,
+DRC and LVS pass, and hold passes in both modes at every corner.
 
-The route repair stage is back in the chain (run r12b). It times the
-extracted wires of every net, splits the two gate copies, repairs slew,
-setup and hold, places antenna diodes on the routed wires and routes every
-signal net again from its guides. r12b reached -0.103 ns of setup at one
-endpoint and 87 antenna nets, but left the two new gate-copy clock nets
-unrouted (a script fault, fixed in commit c847421 and not yet rerun) and
-has more slew and capacitance misses than r12a (11 and 7 pins), so r12a
-stays the run of record; r12b's sign-off run was stopped before DRC and
-LVS. On the r09 base the ECO stage's route now ends clean once routed nets
-keep their guides, but the ECO then misses setup by 8 ns through detoured
-incremental guides, so the ECO revision has no database yet. `make
-signoff` has not been run from a clean checkout. Every miss is in
-signoff/pending with its figure and cause, and every run in the Run Table
-of runs/.
+The ECO revision is now built in two stages on the routed base: the repair
+stage writes the repaired database with the touched nets unrouted and
+their guides from a global route with no wire present, and the route
+stage routes those nets with every other wire kept. The incremental
+global route that the ECO used before counted the routed wires as used
+room and sent touched nets round by millimetres (record r13, section 3).
+The ECO stage of r13 is reported below with its run. `make signoff` has not
+been run from a clean checkout. Every miss is in signoff/pending with its
+figure and cause, and every run in the Run Table of runs/.
 
 The table gives each target against the measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r12a, sign-off bench) |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r12a, sign-off bench) |
-| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r12a |
-| Starting utilization | 45% (all instances over the core) | 45.00% | r12a, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r12a, sign-off goals |
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r13, sign-off bench) |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r13, sign-off bench) |
+| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r13 |
+| Starting utilization | 45% (all instances over the core) | 45.00% | r12, floorplan check |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r13, sign-off goals |
 | Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | r12 |
-| Detailed route | no violation | 0 after 13 passes | r12 |
-| Setup WNS at ss, signed off | 0 ns | -0.285 ns (TNS -0.93 ns, func, 9 endpoints) | r12a |
+| Detailed route | no violation | 0 after 13 passes (r12); route repair's route of every net 0 after 14 passes | r12, r13 |
+| Setup WNS at ss, signed off | 0 ns | -0.059 ns (TNS -0.077 ns, func, 2 endpoints) | r13 |
 | Setup at ss after global route | within about 0.6 ns | -0.172 ns | r12 |
-| Hold, every mode and corner | 0 ns | +0.032 ns | r12a |
-| Slew and capacitance | Liberty and 1.5 ns | 2 slew and 4 capacitance pins over | r12a |
-| Antenna | no violation | 101 nets | r12a |
-| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r12a |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.457 ns, 0.570 ns (own check) | r12a |
-| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 178 ps (own check; sign-off 165.8 ps), 266 ps at ss | r12a |
-| Hold buffers | under 8% of cell area | 0.43% | r12a |
-| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r12a |
+| Hold, every mode and corner | 0 ns | +0.036 ns | r13 |
+| Slew and capacitance | Liberty and 1.5 ns | no slew pin over; 3 SRAM data-out pins over their capacitance (53.6 fF for 27.56) | r13 |
+| Antenna | no violation | 2 nets | r13 |
+| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r13 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.454 ns, 0.572 ns (own check) | r13 |
+| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 141.7 ps (sign-off; own check 142 ps), 265 ps at ss | r13 |
+| Hold buffers | under 8% of cell area | 0.44% | r13 |
+| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r13 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
 | ECO revision | SIGNOFF PASS, touches at most 2% | no database on the current base; on r09 its route stopped at 327 violations | r09 |
