@@ -6,8 +6,7 @@
 # wires removed), the touched nets' guides and the figures before repair.
 # eco_route.tcl routes the touched nets on it.
 
-source flow/load.tcl
-source flow/route_procs.tcl
+source flow/eco_load.tcl
 
 set base_database [expr {[info exists ::env(BASE_DATABASE)] ? $::env(BASE_DATABASE) : "$build/final.odb"}]
 set eco_build     [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
@@ -20,17 +19,7 @@ file mkdir $eco_build/reports
 if {![file exists $base_database]} {
     fail "no base database $base_database"
 }
-read_views
-read_db $base_database
-set block [ord::get_db_block]
-
-# Reliability review limits, read by both modes' SDC
-set ::HOLD_UNCERTAINTY 0.06
-set ::MAX_TRANSITION   1.0
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [load_eco_database $base_database]
 
 # Repair works on the base's extracted parasitics.
 foreach corner [dict keys $extraction_rules] {
@@ -43,11 +32,6 @@ foreach corner [dict keys $extraction_rules] {
 
 set base_cells [cell_record $block]
 
-# Slew violations, setup WNS at ss, hold WNS at ss and ff, hold endpoints
-proc figures {} {
-    return [list [sta::max_slew_violation_count] [sta::worst_slack -scene ss -max] \
-        [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min] [sta::endpoint_violation_count min]]
-}
 set before [figures]
 
 # ==========================================================================
@@ -110,9 +94,16 @@ foreach corner [dict keys $extraction_rules] {
 # Transition
 # ==========================================================================
 
-# The margins are small because the base's own parasitics are read. Wider
-# ones would touch cells that already pass and spend the touch budget.
+# repair_design finds violations on the base's extracted wires but places
+# its buffers and sizes on its own placement estimate of each net, which
+# reads lower. With a 3% margin the ECO of run r13 left 66 pins over
+# 1.0 ns and 6 SRAM data-out pins over their capacitance at sign-off; on
+# r13's base, repair_design at 3% left 49 pins over on the base's own
+# wires, at 20% none (814 cells resized, 74 buffers, about 1.2% of the
+# base's cells against the 2% budget). The clock nets keep the 3% margin
+# of their own loop below.
 set eco_slew_margin 3
+set eco_repair_margin 20
 set slew_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_slew_margin / 100.0)}]
 
 proc net_slew {net} {
@@ -176,7 +167,7 @@ dict for {name net} $clock_nets {
     $net setDoNotTouch 1
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $eco_slew_margin
+repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 
 # ==========================================================================
 # Setup

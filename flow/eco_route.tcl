@@ -5,8 +5,7 @@
 # Routes the nets that eco.tcl touched on eco_repaired.odb, keeping every
 # other wire, then fill, views and the report.
 
-source flow/load.tcl
-source flow/route_procs.tcl
+source flow/eco_load.tcl
 
 set eco_build [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
 foreach file {eco_repaired.odb eco_guides.txt eco_before.txt} {
@@ -14,21 +13,8 @@ foreach file {eco_repaired.odb eco_guides.txt eco_before.txt} {
         fail "no $eco_build/$file from the ECO repair stage"
     }
 }
-read_views
-read_db $eco_build/eco_repaired.odb
-set block [ord::get_db_block]
+set block [load_eco_database $eco_build/eco_repaired.odb]
 
-set ::HOLD_UNCERTAINTY 0.06
-set ::MAX_TRANSITION   1.0
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-proc figures {} {
-    return [list [sta::max_slew_violation_count] [sta::worst_slack -scene ss -max] \
-        [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min] [sta::endpoint_violation_count min]]
-}
 set in [open $eco_build/eco_before.txt]
 while {[gets $in line] >= 0} {
     switch -- [lindex $line 0] {

@@ -235,3 +235,29 @@ this run.
 The first pin of the table is on net15645, the write enable of the grid
 RAMs of the north row: one buf_16 drives the web0 pins of u_grid_ram2 and
 u_grid_ram3 and 44 antenna diodes that the base flow placed on that net.
+
+7. Sign-off of the ECO Revision of r13
+======================================
+
+``signoff run signoff/teds_demod_eco.toml -j 10`` on build/eco (excerpt
+runs/r13_eco_signoff.txt): slack passes in both modes at every corner
+with 60 ps of hold uncertainty (the ECO's one hold endpoint of its own
+report is the both-corner reading), and antenna, clocks, frozen and the
+touch-share goal pass. Electrical fails: 66 pins over 1.0 ns at ss (worst
+the web0 pin of u_grid_ram3, 1.487 ns) and 6 SRAM data-out pins over
+27.56 fF (worst u_anchor_ram dout1[0], 53.3 fF). The own checks on the ECO
+database pass: touch check 92 of 73,081 base cells (0.13%), clock tree in
+both modes at every corner (ss insertion 3.462 ns, skew 0.572 ns; tt
+clock-pin slew 0.141 ns), hold buffers 0.44%, scan shift 8 chains; the
+touch check fails on its bad input.
+
+The cause of the electrical misses was read on r13's base with the ECO
+constraints: repair_design at a 3% margin finds 84 slew and 7 capacitance
+violations on the extracted wires, repairs them on its own placement
+estimate of each net, and leaves 49 pins over on the base's own wires
+(u_grid_ram3 web0 unchanged at 1.493 ns). At a 20% slew and capacitance
+margin it leaves none on those estimates, resizing 814 cells and adding
+74 buffers (about 1.2% of the base's cells). flow/eco.tcl now takes the
+20% margin for repair_design. Trial e14 runs the two ECO stages with it on
+r13 into a folder of its own, beside the sign-off run; its figures are in
+section 8.

@@ -38,15 +38,24 @@ limit. Function, equivalence and rtl on the final netlist, structure,
 crossings, constraints, power, IR drop, placement, macros, grid, routing,
 DRC and LVS pass, and hold passes in both modes at every corner.
 
-The ECO revision is now built in two stages on the routed base: the repair
-stage writes the repaired database with the touched nets unrouted and
-their guides from a global route with no wire present, and the route
-stage routes those nets with every other wire kept. The incremental
-global route that the ECO used before counted the routed wires as used
-room and sent touched nets round by millimetres (record r13, section 3).
-The ECO stage of r13 is reported below with its run. `make signoff` has not
-been run from a clean checkout. Every miss is in signoff/pending with its
-figure and cause, and every run in the Run Table of runs/.
+The ECO revision is **not signed off** either. It is now built in two
+stages on the routed base: the repair stage writes the repaired database
+with the touched nets unrouted and their guides from a global route with
+no wire present, and the route stage routes those nets with every other
+wire kept. The incremental global route that the ECO used before counted
+the routed wires as used room and sent touched nets round by millimetres
+(record r13, section 3). On r13 the ECO touched 92 of 73,081 base cells
+(0.13%), and its sign-off run (excerpt runs/r13_eco_signoff.txt, touched
+instances in runs/r13_eco_touch.txt) passes slack in both modes at every
+corner with 60 ps of hold uncertainty, antenna, clocks and the frozen
+design, but fails electrical: 66 pins over the 1.0 ns transition cap and
+6 SRAM data-out pins over their capacitance, left by a repair margin of
+3% that the repair's own wire estimate could not meet. The margin is now
+20% (record r13, sections 7 and 8).
+
+`make signoff` has not been run from a clean checkout. Every miss is in
+signoff/pending with its figure and cause, and every run in the Run Table
+of runs/.
 
 The table gives each target against the measured result.
 
@@ -71,7 +80,7 @@ The table gives each target against the measured result.
 | Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r13 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
-| ECO revision | SIGNOFF PASS, touches at most 2% | no database on the current base; on r09 its route stopped at 327 violations | r09 |
+| ECO revision | SIGNOFF PASS, touches at most 2% | electrical fails (66 pins over 1.0 ns, 6 SRAM pins over capacitance); slack, antenna, clocks pass; 0.13% touched | r13 ECO |
 
 ## Building and testing
 
@@ -109,7 +118,9 @@ of overflow at macro pin edges as a listed miss and stops above that,
 unless `ALLOW_OVERFLOW=1` is given.
 
 The ECO revision (60 ps hold uncertainty, 1.0 ns transition) is built from
-the routed base by `make eco` into build/eco/, with `make eco-gds`,
+the routed base by `make eco` into build/eco/ in two stages (flow/eco.tcl
+writes eco_repaired.odb and the touched nets' guides, flow/eco_route.tcl
+routes those nets and writes final.odb), with `make eco-gds`,
 `make eco-checks` (the touch check, every touched instance at most 2%, and
 the clock-tree, hold-buffer and scan-shift checks on the ECO),
 `make eco-views` and `make signoff-eco` (signoff/teds_demod_eco.toml).
