@@ -96,26 +96,29 @@ registered once on ``clk``. The clocks are listed in the next table.
 with no synchronizer. The constraints drive ``clk`` from a ``clkbuf_8``.
 
 The front end and the decoder balance their port registers against the
-block's insertion delay. The next table gives the routed figures of run r12a,
-with extracted parasitics, over every register and SRAM clock pin in func
-mode (``make check-clock-tree-final``). The SRAM clock pins rest on a
-typical-only timing view, so figures that include them are estimates.
+block's insertion delay. The next table gives the routed figures of run r13,
+with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
+nominal at tt), over every register and SRAM clock pin in func mode
+(``make check-clock-tree-final``). The SRAM clock pins rest on a
+typical-only timing view, so figures that include them are estimates. The
+ECO revision of r13 moves the latest pin by 8 ps at ss (3.462 ns).
 
-.. table:: Clock tree, run r12a routed
+.. table:: Clock tree, run r13 routed
 
    ======  ===========  ===========  ========  ================
    Corner  Earliest ns  Latest ns    Skew ns   Port registers
                                                from mean ns
    ======  ===========  ===========  ========  ================
-   ss      2.887        3.457        0.570     0.266
-   ff      1.044        1.269        0.225     0.135
-   tt      1.659        2.047        0.389     0.225
+   ss      2.882        3.454        0.572     0.265
+   ff      1.041        1.271        0.230     0.136
+   tt      1.616        1.954        0.338     0.193
    ======  ===========  ===========  ========  ================
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss, and 0.5 ns
 for the port registers about their mean at every corner. The register
-clock-pin slew at tt is 178 ps against a limit of 150 ps in run r12a, behind
-two copies of the pipeline clock gate that the route repair stage now splits.
+clock-pin slew at tt is 142 ps against a limit of 150 ps in run r13 (the
+sign-off command reads 141.7 ps), after the route repair stage split the
+two copies of the pipeline clock gate that gave 178 ps in run r12a.
 
 5. Port Budgets
 ===============

@@ -240,10 +240,13 @@ u_grid_ram3 and 44 antenna diodes that the base flow placed on that net.
 ======================================
 
 ``signoff run signoff/teds_demod_eco.toml -j 10`` on build/eco (excerpt
-runs/r13_eco_signoff.txt): slack passes in both modes at every corner
-with 60 ps of hold uncertainty (the ECO's one hold endpoint of its own
-report is the both-corner reading), and antenna, clocks, frozen and the
-touch-share goal pass. Electrical fails: 66 pins over 1.0 ns at ss (worst
+runs/r13_eco_signoff.txt, 64 minutes) ends SIGNOFF FAIL with 29 checks
+passing; electrical fails, and record, since runs/signoff.csv holds no row
+of the ECO revision yet (the run was made without --record). Slack passes
+in both modes at every corner with 60 ps of hold uncertainty (setup
++0.055 ns, hold +0.016 ns; the ECO's one hold endpoint of its own report
+is the both-corner reading), and antenna, clocks, frozen, the touch-share
+goal, DRC, LVS, IR, rtl and equiv pass. Electrical fails: 66 pins over 1.0 ns at ss (worst
 the web0 pin of u_grid_ram3, 1.487 ns) and 6 SRAM data-out pins over
 27.56 fF (worst u_anchor_ram dout1[0], 53.3 fF). The own checks on the ECO
 database pass: touch check 92 of 73,081 base cells (0.13%), clock tree in
@@ -261,3 +264,42 @@ margin it leaves none on those estimates, resizing 814 cells and adding
 20% margin for repair_design. Trial e14 runs the two ECO stages with it on
 r13 into a folder of its own, beside the sign-off run; its figures are in
 section 8.
+
+8. Trial e14: the ECO at a 20% Repair Margin
+============================================
+
+Trial e14 runs both ECO stages of commit b8a5cf4's margin on r13's base,
+at 5 threads, into a folder of its own (the sign-off run of section 7 was
+reading build/eco). Its repair stage found 902 slew and 27 capacitance
+violations at the 20% margin and resized 814 cells and added 85 buffers;
+setup needed no repair (above its 0.1 ns margin), and hold only the
+both-corner reading. It touched 899 cells and 2,606 nets.
+
+E14_RESULTS
+
+9. Misses and What Was Not Checked
+==================================
+
+- Neither revision is signed off. The base misses setup by 0.059 ns at two
+  MRC endpoints, 3 SRAM data-out pins exceed their capacitance and 2 nets
+  break the antenna rule. The ECO revision fails electrical.
+- The base misses come from the route repair's route of every net after
+  its repair, which timed r12's route. A route of the touched nets alone,
+  with guides from a global route with no wire present as in the ECO, was
+  not tried in the route repair stage.
+- Each route on a routed database routes about 1,100 nets again whose
+  wires the router cannot read back (DRT-1010). In the ECO those nets
+  change their wires without a touched cell, and the touch ratio does not
+  count them.
+- In the route repair stage, whose session holds a global route,
+  repair_antennas on the routed database also routed its antenna nets
+  globally again with the wires present (GRT-0009, 75 and 11 nets). Their
+  guides were not measured. The ECO's route stage has no global route in
+  its session and printed none.
+- The route repair stage starts its incremental global route with the
+  wires present; r13's guides were compared with r12a's only.
+- The ECO's hold repair loads both corners in one session and repairs in
+  func only. Shift-mode hold at 60 ps passes at sign-off on the base's
+  margin.
+- The clock tree check's nominal-rules branch has no bad input of its own.
+- ``make signoff`` was not run from a clean checkout.

@@ -46,9 +46,11 @@ wire kept. The incremental global route that the ECO used before counted
 the routed wires as used room and sent touched nets round by millimetres
 (record r13, section 3). On r13 the ECO touched 92 of 73,081 base cells
 (0.13%), and its sign-off run (excerpt runs/r13_eco_signoff.txt, touched
-instances in runs/r13_eco_touch.txt) passes slack in both modes at every
-corner with 60 ps of hold uncertainty, antenna, clocks and the frozen
-design, but fails electrical: 66 pins over the 1.0 ns transition cap and
+instances in runs/r13_eco_touch.txt) ends SIGNOFF FAIL with 29 checks
+passing: slack in both modes at every corner with 60 ps of hold
+uncertainty (setup +0.055 ns, hold +0.016 ns), antenna, clocks, the frozen
+design, DRC and LVS pass; record fails because the run was not recorded,
+and electrical fails: 66 pins over the 1.0 ns transition cap and
 6 SRAM data-out pins over their capacitance, left by a repair margin of
 3% that the repair's own wire estimate could not meet. The margin is now
 20% (record r13, sections 7 and 8).
@@ -80,7 +82,7 @@ The table gives each target against the measured result.
 | Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r13 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
-| ECO revision | SIGNOFF PASS, touches at most 2% | electrical fails (66 pins over 1.0 ns, 6 SRAM pins over capacitance); slack, antenna, clocks pass; 0.13% touched | r13 ECO |
+| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF FAIL, 29 pass: electrical (66 pins over 1.0 ns, 6 SRAM pins over capacitance) and record fail; 0.13% touched | r13 ECO |
 
 ## Building and testing
 
