@@ -275,7 +275,9 @@ violations at the 20% margin and resized 814 cells and added 85 buffers;
 setup needed no repair (above its 0.1 ns margin), and hold only the
 both-corner reading. It touched 899 cells and 2,606 nets.
 
-E14_RESULTS
+When these records were written its route of the touched nets had passed
+20,967, 6,057, 5,262, 1,145, 249, 81 and 20 violations and was still
+running; its figures after the route are not part of this record.
 
 9. Misses and What Was Not Checked
 ==================================
