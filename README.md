@@ -53,7 +53,7 @@ design, DRC and LVS pass; record fails because the run was not recorded,
 and electrical fails: 66 pins over the 1.0 ns transition cap and
 6 SRAM data-out pins over their capacitance, left by a repair margin of
 3% that the repair's own wire estimate could not meet. The margin is now
-20% (record r13, sections 7 and 8).
+20%, run in trial e14 and not yet signed off (record r13, sections 7 and 8).
 
 `make signoff` has not been run from a clean checkout. Every miss is in
 signoff/pending with its figure and cause, and every run in the Run Table
