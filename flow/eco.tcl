@@ -99,11 +99,13 @@ foreach corner [dict keys $extraction_rules] {
 # reads lower. With a 3% margin the ECO of run r13 left 66 pins over
 # 1.0 ns and 6 SRAM data-out pins over their capacitance at sign-off; on
 # r13's base, repair_design at 3% left 49 pins over on the base's own
-# wires, at 20% none (814 cells resized, 74 buffers, about 1.2% of the
-# base's cells against the 2% budget). The clock nets keep the 3% margin
-# of their own loop below.
+# wires, at 20% none. Trial e14 ran the whole ECO at 20%: no pin over
+# 1.0 ns after its route, but 22 hold endpoints (-0.455 ns at ff) and
+# setup at +1.421 ns, which points at clock cells that the repair
+# resized (not yet read). The margin stays at 3% until the clock cells
+# are kept out of that repair.
 set eco_slew_margin 3
-set eco_repair_margin 20
+set eco_repair_margin 3
 set slew_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_slew_margin / 100.0)}]
 
 proc net_slew {net} {
@@ -167,7 +169,7 @@ dict for {name net} $clock_nets {
     $net setDoNotTouch 1
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+repair_design -slew_margin $eco_repair_margin
 
 # ==========================================================================
 # Setup

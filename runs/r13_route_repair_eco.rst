@@ -275,9 +275,31 @@ violations at the 20% margin and resized 814 cells and added 85 buffers;
 setup needed no repair (above its 0.1 ns margin), and hold only the
 both-corner reading. It touched 899 cells and 2,606 nets.
 
-When these records were written its route of the touched nets had passed
-20,967, 6,057, 5,262, 1,145, 249, 81 and 20 violations and was still
-running; its figures after the route are not part of this record.
+Its route of the touched nets (with 1,052 unreadable nets) was clean after
+10 passes; two antenna rounds (111 diodes on 53 nets, 14 on 9) left 1
+antenna net, each route clean. The stage's report on its extraction:
+
+.. table:: Trial e14 after its route (reports/eco.rpt, both corners loaded)
+
+   ======================  ==========  ==========
+   Figure                  Base r13    e14
+   ======================  ==========  ==========
+   Pins over 1.0 ns        282         0
+   Setup WNS ss, ns        -0.059      +1.421
+   Hold WNS ss, ns         +0.190      -0.355
+   Hold WNS ff, ns         -0.608      -0.455
+   Hold endpoints          1           22
+   Cells repaired                      899
+   DRC markers                         0
+   Antenna nets                        1
+   ======================  ==========  ==========
+
+The transition misses are gone, but 22 hold endpoints fail and setup moved
+by 1.5 ns, which points at clock cells that the repair at 20% resized (the
+clock nets are closed to repair, the clock cells are not). That was not
+read before the session ended, e14 was not signed off, and flow/eco.tcl
+went back to the 3% margin of the signed run r13e. Keeping the clock cells
+out of the transition repair, then the 20% margin, is the next trial.
 
 9. Misses and What Was Not Checked
 ==================================
@@ -305,3 +327,4 @@ running; its figures after the route are not part of this record.
   margin.
 - The clock tree check's nominal-rules branch has no bad input of its own.
 - ``make signoff`` was not run from a clean checkout.
+- Trial e14's hold and setup change was not traced to its cells.
