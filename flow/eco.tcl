@@ -101,9 +101,9 @@ foreach corner [dict keys $extraction_rules] {
 # r13's base, repair_design at 3% left 49 pins over on the base's own
 # wires, at 20% none. Trial e14 ran the whole ECO at 20%: no pin over
 # 1.0 ns after its route, but 22 hold endpoints (-0.455 ns at ff) and
-# setup at +1.421 ns, which points at clock cells that the repair
-# resized (not yet read). The margin stays at 3% until the clock cells
-# are kept out of that repair.
+# setup at +1.421 ns, read with both corners loaded. No hold delay cell
+# was resized; the cause is not yet traced. The margin stays at 3% until
+# it is.
 set eco_slew_margin 3
 set eco_repair_margin 3
 set slew_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_slew_margin / 100.0)}]

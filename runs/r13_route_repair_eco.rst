@@ -295,11 +295,14 @@ antenna net, each route clean. The stage's report on its extraction:
    ======================  ==========  ==========
 
 The transition misses are gone, but 22 hold endpoints fail and setup moved
-by 1.5 ns, which points at clock cells that the repair at 20% resized (the
-clock nets are closed to repair, the clock cells are not). That was not
-read before the session ended, e14 was not signed off, and flow/eco.tcl
-went back to the 3% margin of the signed run r13e. Keeping the clock cells
-out of the transition repair, then the 20% margin, is the next trial.
+by 1.5 ns, read with both corners loaded (the reading that gives the AXI
+endpoint of section 7 its -0.6 ns). A comparison of the masters showed no
+hold delay cell resized; the 88 cells of clock-buffer masters that the
+repair resized are data buffers of the synthesized netlist, not the tree.
+The cause was not traced before the session ended, e14 was not signed
+off, and flow/eco.tcl went back to the 3% margin of the signed run r13e.
+Timing e14 one corner a session, then the 20% margin with whatever that
+shows fixed, is the next trial.
 
 9. Misses and What Was Not Checked
 ==================================

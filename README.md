@@ -53,9 +53,9 @@ design, DRC and LVS pass; record fails because the run was not recorded,
 and electrical fails: 66 pins over the 1.0 ns transition cap and
 6 SRAM data-out pins over their capacitance, left by a repair margin of
 3% that the repair's own wire estimate could not meet. A trial at 20%
-(e14) cleared every transition miss but broke hold at 22 endpoints, most
-likely through resized clock cells; the stage stays at 3% (record r13,
-sections 7 and 8).
+(e14) cleared every transition miss but read 22 hold endpoints failing
+(both corners loaded, cause not traced); the stage stays at 3% (record
+r13, sections 7 and 8).
 
 `make signoff` has not been run from a clean checkout. Every miss is in
 signoff/pending with its figure and cause, and every run in the Run Table
