@@ -2,9 +2,11 @@
 # eco.tcl : hold and transition ECO on the routed base, repair stage
 # ==========================================================================
 
-# Writes eco_repaired.odb (the base with the repairs, the touched nets'
-# wires removed), the touched nets' guides and the figures before repair.
-# eco_route.tcl routes the touched nets on it.
+# Writes NAME_repaired.odb (the base with the repairs, the touched nets'
+# wires removed), the touched nets' guides and the figures before repair,
+# NAME being ECO_NAME (eco_load.tcl). eco_route.tcl routes the touched
+# nets on it. The same stage is the base revision's closing ECO, run with
+# the base's limits (ECO_LIMITS base).
 
 source flow/eco_load.tcl
 
@@ -100,12 +102,13 @@ foreach corner [dict keys $extraction_rules] {
 # 1.0 ns and 6 SRAM data-out pins over their capacitance at sign-off; on
 # r13's base, repair_design at 3% left 49 pins over on the base's own
 # wires, at 20% none. Trial e14 ran the whole ECO at 20%: no pin over
-# 1.0 ns after its route, but 22 hold endpoints (-0.455 ns at ff) and
-# setup at +1.421 ns, read with both corners loaded. No hold delay cell
-# was resized; the cause is not yet traced. The margin stays at 3% until
-# it is.
+# 1.0 ns after its route. Its report read 22 hold endpoints failing and
+# setup at +1.421 ns, but its route log holds no fill, no view and no
+# extraction (no final database was written), so those figures were timed
+# with no wire at all and say nothing of the ECO. The margin is 20% on
+# transition and on capacitance.
 set eco_slew_margin 3
-set eco_repair_margin 3
+set eco_repair_margin 20
 set slew_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_slew_margin / 100.0)}]
 
 proc net_slew {net} {
@@ -157,7 +160,7 @@ puts "clock drivers resized for slew: $clock_resized"
 dict for {name net} $clock_nets {
     set slew [net_slew $net]
     if {$slew > $::MAX_TRANSITION} {
-        puts [format "MISS eco: clock net %s keeps %.3f ns of slew at its largest driver" $name $slew]
+        puts [format "MISS $::eco_name: clock net %s keeps %.3f ns of slew at its largest driver" $name $slew]
     }
 }
 
@@ -169,7 +172,7 @@ dict for {name net} $clock_nets {
     $net setDoNotTouch 1
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $eco_repair_margin
+repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 
 # ==========================================================================
 # Setup
@@ -245,7 +248,7 @@ legalize_changed $block $base_cells
 # nets of the written database. The route takes the base stage's ten
 # congestion iterations. In trial e13 on r12a the 620 touched nets of the
 # base took 121.5 mm of guides this way, against 125.6 mm in the base.
-# The database is renamed to eco_repaired.odb once the guides are written.
+# The database is renamed to NAME_repaired.odb once the guides are written.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -259,8 +262,8 @@ foreach inst [$block getInsts] {
 }
 lassign [clear_touched_wires $block $base_cells] touched_cells touched_nets
 puts "touched: $touched_cells cells, $touched_nets nets to route again"
-write_db $eco_build/eco_repaired_partial.odb
-set out [open $eco_build/eco_before.txt w]
+write_db $eco_build/${eco_name}_repaired_partial.odb
+set out [open $eco_build/${eco_name}_before.txt w]
 puts $out "# Figures of the base before the ECO, and the cells and nets it touched, from flow/eco.tcl"
 puts $out [list before {*}$before]
 puts $out [list touched $touched_cells $touched_nets]
@@ -278,9 +281,9 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_iterations 10 -verbose \
-    -congestion_report_file $eco_build/reports/congestion_eco.rpt
+    -congestion_report_file $eco_build/reports/congestion_${eco_name}.rpt
 
-set out [open $eco_build/eco_guides.txt w]
+set out [open $eco_build/${eco_name}_guides.txt w]
 puts $out "# Guides of the nets touched by the ECO, from flow/eco.tcl: net layer via_layer x1 y1 x2 y2 congested"
 set guides 0
 dict for {name net} $touched {
@@ -294,4 +297,4 @@ dict for {name net} $touched {
 }
 close $out
 puts "guides of [dict size $touched] touched nets written: $guides"
-file rename -force $eco_build/eco_repaired_partial.odb $eco_build/eco_repaired.odb
+file rename -force $eco_build/${eco_name}_repaired_partial.odb $eco_build/${eco_name}_repaired.odb

@@ -5,14 +5,28 @@
 source flow/load.tcl
 source flow/route_procs.tcl
 
-# Reads a database with the reliability review's limits, read by both
-# modes' SDC, and propagated clocks. Returns the block.
+# The two stages serve two ECOs on a routed database:
+#   ECO_LIMITS reliability  the ECO revision: hold uncertainty 0.06 ns and
+#                           a 1.0 ns transition cap (the default)
+#   ECO_LIMITS base         the base revision's closing ECO: the base's own
+#                           limits, as its SDC sets them
+# ECO_NAME names the stages' files in their build folder (default eco).
+set eco_limits [expr {[info exists ::env(ECO_LIMITS)] ? $::env(ECO_LIMITS) : "reliability"}]
+if {$eco_limits ni {reliability base}} {
+    fail "ECO_LIMITS $eco_limits is neither reliability nor base"
+}
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+
+# Reads a database with the limits of the ECO, read by both modes' SDC,
+# and propagated clocks. Returns the block.
 proc load_eco_database {database} {
     global signal_layers clock_layers
     read_views
     read_db $database
-    set ::HOLD_UNCERTAINTY 0.06
-    set ::MAX_TRANSITION   1.0
+    if {$::eco_limits eq "reliability"} {
+        set ::HOLD_UNCERTAINTY 0.06
+        set ::MAX_TRANSITION   1.0
+    }
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]

@@ -2,20 +2,21 @@
 # eco_route.tcl : hold and transition ECO on the routed base, route stage
 # ==========================================================================
 
-# Routes the nets that eco.tcl touched on eco_repaired.odb, keeping every
-# other wire, then fill, views and the report.
+# Routes the nets that eco.tcl touched on NAME_repaired.odb, keeping every
+# other wire, then fill, views and the report (NAME is ECO_NAME, see
+# eco_load.tcl).
 
 source flow/eco_load.tcl
 
 set eco_build [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
-foreach file {eco_repaired.odb eco_guides.txt eco_before.txt} {
+foreach file [list ${eco_name}_repaired.odb ${eco_name}_guides.txt ${eco_name}_before.txt] {
     if {![file exists $eco_build/$file]} {
         fail "no $eco_build/$file from the ECO repair stage"
     }
 }
-set block [load_eco_database $eco_build/eco_repaired.odb]
+set block [load_eco_database $eco_build/${eco_name}_repaired.odb]
 
-set in [open $eco_build/eco_before.txt]
+set in [open $eco_build/${eco_name}_before.txt]
 while {[gets $in line] >= 0} {
     switch -- [lindex $line 0] {
         before  { set before [lrange $line 1 end] }
@@ -24,7 +25,7 @@ while {[gets $in line] >= 0} {
 }
 close $in
 if {![info exists before] || ![info exists touched_cells]} {
-    fail "eco_before.txt: no figures before the ECO or no touched count"
+    fail "${eco_name}_before.txt: no figures before the ECO or no touched count"
 }
 
 # ==========================================================================
@@ -34,11 +35,11 @@ if {![info exists before] || ![info exists touched_cells]} {
 # Each touched net takes the guides that eco.tcl found for it on a copy with
 # no wire; every other net keeps its wire and its guides.
 set guides [dict create]
-set in [open $eco_build/eco_guides.txt]
+set in [open $eco_build/${eco_name}_guides.txt]
 while {[gets $in line] >= 0} {
     if {[string match "#*" $line]} continue
     if {[llength $line] != 8} {
-        fail "eco_guides.txt: unparsed line: $line"
+        fail "${eco_name}_guides.txt: unparsed line: $line"
     }
     dict lappend guides [lindex $line 0] [lrange $line 1 end]
 }
@@ -48,7 +49,7 @@ set count 0
 dict for {name list} $guides {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-        fail "eco_guides.txt: no net $name"
+        fail "${eco_name}_guides.txt: no net $name"
     }
     if {[$net getWire] ne "NULL"} {
         fail "touched net $name still has a wire"
@@ -70,7 +71,7 @@ puts "guides placed: $count on [dict size $guides] touched nets"
 # ==========================================================================
 
 set route_options [list -via_in_pin_top_layer [lindex $signal_layers end] \
-    -output_drc $eco_build/reports/route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
+    -output_drc $eco_build/reports/${eco_name}_route_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 set markers [route_and_count $route_options]
 
 # ==========================================================================
@@ -81,7 +82,7 @@ set markers [route_and_count $route_options]
 # left 124 antenna nets against 101 in its base.
 set eco_antenna_rounds 2
 lassign [repair_routed_antennas $block $eco_antenna_rounds $antenna_margin_route $route_options \
-    $eco_build/reports/antenna_route.rpt $markers] antenna_before antenna_nets diodes_added markers
+    $eco_build/reports/${eco_name}_antenna.rpt $markers] antenna_before antenna_nets diodes_added markers
 
 # ==========================================================================
 # Fill
@@ -107,7 +108,7 @@ write_routed_views $block $eco_build
 
 # Both corners, func mode. The touches are counted by eco_touch.tcl.
 set after [figures]
-set report $eco_build/reports/eco.rpt
+set report $eco_build/reports/${eco_name}.rpt
 set out [open $report w]
 puts $out [format "%-22s %10s %10s" "" base eco]
 foreach label {"slew violations" "setup WNS ss (ns)" "hold WNS ss (ns)" "hold WNS ff (ns)" "hold endpoints"} \
@@ -123,13 +124,13 @@ puts [exec cat $report]
 
 lassign $after slews setup hold_ss hold_ff
 if {$slews > 0} {
-    puts "MISS eco: $slews transition violations at $::MAX_TRANSITION ns"
+    puts "MISS $eco_name: $slews transition violations at $::MAX_TRANSITION ns"
 }
 if {$setup < 0.0} {
-    puts [format "MISS eco: setup WNS at ss %.3f ns" $setup]
+    puts [format "MISS $eco_name: setup WNS at ss %.3f ns" $setup]
 }
 if {min($hold_ss, $hold_ff) < 0.0} {
-    puts [format "MISS eco: hold WNS %.3f ns at ss, %.3f ns at ff" $hold_ss $hold_ff]
+    puts [format "MISS $eco_name: hold WNS %.3f ns at ss, %.3f ns at ff" $hold_ss $hold_ff]
 }
 
 report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report

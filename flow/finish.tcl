@@ -1,5 +1,5 @@
 # ==========================================================================
-# finish.tcl : fill, supplies, final views and parasitics
+# finish.tcl : fill, supplies, views and parasitics of the routed base
 # ==========================================================================
 
 source flow/load.tcl
@@ -22,14 +22,17 @@ check_placement
 # Views
 # ==========================================================================
 
+# Written to finish/, where the closing ECO (eco.tcl with the base's
+# limits) reads them and writes the final views beside the stages.
 set block [ord::get_db_block]
-write_routed_views $block $build
+file mkdir $build/finish
+write_routed_views $block $build/finish
 
 # ==========================================================================
 # Report
 # ==========================================================================
 
-set report $build/reports/final.rpt
+set report $build/reports/finish.rpt
 file mkdir [file dirname $report]
 set out [open $report w]
 puts $out [format "setup WNS ss      %8.3f ns" [sta::worst_slack -scene ss -max]]
