@@ -175,6 +175,68 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 
 # ==========================================================================
+# SRAM outputs
+# ==========================================================================
+
+# An SRAM output drives at most 27.56 fF (max_capacitance in the macro's
+# Liberty). The closing ECO of run r14 left the anchor RAM's dout1[0] at
+# 53 fF after repair_design had seen it: the net's buffer stood 100 um west
+# of the pin, and its detailed route went 62 um north from the pin on met4
+# and back south on met3 and met2, round the wires of the pins beside it.
+# Each output whose net reads over 80% of the limit on the extracted wires
+# at ss gets a buffer at the pin, which takes every load of the net; the
+# legalization below puts it on the nearest free site, so that the pin's
+# own wire is a few microns long.
+# The site of the row nearest to a point (in database units) that has room
+# at its abscissa, in microns.
+proc nearest_row_site {block x y} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set best {}
+    set best_distance Inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        if {$x < [$box xMin] || $x > [$box xMax] - 10 * $site} continue
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set snapped [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+            set best [list [expr {double($snapped) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+        }
+    }
+    if {![llength $best]} {
+        fail "no row beside the point ($x, $y)"
+    }
+    return $best
+}
+
+set sram_cap_limit  0.02756e-12
+set sram_cap_share  0.8
+set sram_out_cell   sky130_fd_sc_hd__buf_4
+set sram_out_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$sram_master" *] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set cap [$net capacitance [sta::find_scene ss] max]
+    if {$cap <= $sram_cap_share * $sram_cap_limit} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {![llength $loads]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        fail "SRAM output [get_full_name $pin] not found in the database"
+    }
+    set box [$iterm getBBox]
+    lassign [nearest_row_site [ord::get_db_block] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    insert_buffer -buffer_cell $sram_out_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name sram_out -net_name sram_out_net
+    puts [format "SRAM output %s: %.1f fF, buffer at the pin (%.1f, %.1f)" [get_full_name $pin] \
+        [expr {$cap * 1e15}] $x $y]
+    incr sram_out_buffers
+}
+puts "SRAM outputs buffered at the pin: $sram_out_buffers"
+
+# ==========================================================================
 # Setup
 # ==========================================================================
 
