@@ -79,14 +79,14 @@ table lists them in the form of the first.
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
    No.   Failing case                                Severity  Fix                                                         Covered by                                          State
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
-   R10   Starting utilization read as standard       high      Utilization is every instance over the core. At 45% the     Floorplan check in CI; global route before          r13: floorplan check passes (45.00%),
+   R10   Starting utilization read as standard       high      Utilization is every instance over the core. At 45% the     Floorplan check in CI; global route before          r14: floorplan check passes (45.00%),
          cells over the core outside the macros                core is 3,271.1 by 2,059.0 um. Grid RAMs north, a-priori    detailed routing; die area and aspect goals in      6.889 mm2 and 1.58 in the goals check;
          left the logic in 100 to 150 um channels;             RAMs south packed east, anchor and sums RAMs in the         the full sign-off run                               global route (r12) leaves 37 units at pin
          global route overflowed at every size                 middle of one band (Slot Demodulator Datasheet, 9.1, 9.2).                                                      edges, cleared by the detailed router
-   R11   The tree misses 3.5 ns on the larger        high      Grid capture registers on the free clock (commit 9b775c4),  ``make check-clock-tree`` on the trial tree and     r13, routed and extracted: 3.454 ns at ss
-         outline: far sinks 4.1 to 4.45 mm from                decoder pins in the lower half of the band, strip east of   on the routed database, every corner and mode;      passes the cap, skew 0.572 ns passes 0.6
-         the entry, a gate adds 0.4 to 0.8 ns                  the north row closed, ``buf_16`` trunk along the south      stage delays in run r08                             ns, clock-pin slew at tt 0.142 ns (own
-                                                               part of the band, ``clkbuf_16`` leaves.                                                                         check); sign-off clocks items pass (141.7
+   R11   The tree misses 3.5 ns on the larger        high      Grid capture registers on the free clock (commit 9b775c4),  ``make check-clock-tree`` on the trial tree and     r14, routed and extracted: 3.455 ns at ss
+         outline: far sinks 4.1 to 4.45 mm from                decoder pins in the lower half of the band, strip east of   on the routed database, every corner and mode;      passes the cap, skew 0.573 ns passes 0.6
+         the entry, a gate adds 0.4 to 0.8 ns                  the north row closed, ``buf_16`` trunk along the south      stage delays in run r08                             ns, clock-pin slew at tt 0.141 ns (own
+                                                               part of the band, ``clkbuf_16`` leaves.                                                                         check); sign-off clocks items pass (141.4
                                                                                                                                                                                ps)
    R12   AXI pins east of the south row face         medium    AXI pins and ``irq`` in the span west of the south row;     Floorplan check (pin sides) in CI; global route     floorplan check passes; no overflow at
          macro edges once the row is packed east               the pin script and the floorplan check read the span from   congestion at the south edge                        the south-west span (r08)

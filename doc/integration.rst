@@ -96,28 +96,28 @@ registered once on ``clk``. The clocks are listed in the next table.
 with no synchronizer. The constraints drive ``clk`` from a ``clkbuf_8``.
 
 The front end and the decoder balance their port registers against the
-block's insertion delay. The next table gives the routed figures of run r13,
+block's insertion delay. The next table gives the routed figures of run r14,
 with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
 nominal at tt), over every register and SRAM clock pin in func mode
 (``make check-clock-tree-final``). The SRAM clock pins rest on a
 typical-only timing view, so figures that include them are estimates. The
-ECO revision of r13 moves the latest pin by 8 ps at ss (3.462 ns).
+ECO revision of r13 moved the latest pin by 8 ps at ss (3.462 ns).
 
-.. table:: Clock tree, run r13 routed
+.. table:: Clock tree, run r14 routed
 
    ======  ===========  ===========  ========  ================
    Corner  Earliest ns  Latest ns    Skew ns   Port registers
                                                from mean ns
    ======  ===========  ===========  ========  ================
-   ss      2.882        3.454        0.572     0.265
-   ff      1.041        1.271        0.230     0.136
+   ss      2.882        3.455        0.573     0.263
+   ff      1.041        1.272        0.230     0.136
    tt      1.616        1.954        0.338     0.193
    ======  ===========  ===========  ========  ================
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss, and 0.5 ns
 for the port registers about their mean at every corner. The register
-clock-pin slew at tt is 142 ps against a limit of 150 ps in run r13 (the
-sign-off command reads 141.7 ps), after the route repair stage split the
+clock-pin slew at tt is 141 ps against a limit of 150 ps in run r14 (the
+sign-off command reads 141.4 ps), after the route repair stage split the
 two copies of the pipeline clock gate that gave 178 ps in run r12a.
 
 5. Port Budgets
@@ -272,7 +272,9 @@ shows.
 The ECO revision is made on the base's routed database in two stages:
 flow/eco.tcl repairs transition and hold and writes the repaired database
 with the touched nets unrouted, and flow/eco_route.tcl routes those nets
-with every other wire kept, then places fill and writes the views. Its
+with every other wire kept, then places fill and writes the views. The
+base's final views come from the same two stages run with the base's own
+limits on the finished base (its closing ECO). The ECO revision's
 netlist, placement and clock-tree structure are frozen. Clock buffers may be
 resized, and at most 2% of the instances may be added, resized or moved a
 few sites (``make eco-touch`` lists them). Ports, pins and outline are kept,

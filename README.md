@@ -7,7 +7,7 @@ two-branch MRC equalization, max-log demapping and decision-directed anchor
 refinement, exchanging LLRs with the turbo decoder on each pass. It is one flat
 level of about 66,000 cells at `CHEST_WIDTH` 10 and nine 512x32 SRAMs.
 
-![Routed layout of run r13, cells coloured by unit](runs/layout_routed.png)
+![Routed layout of run r14, cells coloured by unit](runs/layout_routed.png)
 
 The doc/ folder holds the Slot Demodulator Datasheet (the specification), the
 Interface Datasheet (ports, registers and transfer rules), the Integration
@@ -16,46 +16,38 @@ Review and the Anchor Refinement Study.
 
 ## Status
 
-The design is **not signed off**. RTL is frozen at commit 45713c4; its one
-change since, putting the grid RAM capture registers on the free clock, has
-the reason of review finding R11 (commit 9b775c4).
+The base revision is **signed off**: run r14 ends SIGNOFF PASS for
+`teds_demod` (29 checks pass; record runs/r14_closing_eco.rst, excerpt
+runs/r14_signoff.txt, figures in runs/signoff.csv). RTL is frozen at
+commit 45713c4; its one change since, putting the grid RAM capture
+registers on the free clock, has the reason of review finding R11 (commit
+9b775c4).
 
-Run r13 is the run of record (record runs/r13_route_repair_eco.rst,
-excerpt runs/r13_signoff.txt). It takes the detailed route of r12 (the
-revised outline, 45% starting utilization over every instance, die
-3,295.9 by 2,090.1 um, the soft blockage north of the centre pair) through
-the route repair stage, which now times the nets it changes on placement
-estimates under the extracted SPEF, routes every signal net again and
-places antenna diodes on the new wires in two rounds, then to GDS and
-through the full sign-off run in both modes at ss, ff and tt. It ends
-SIGNOFF FAIL: 25 checks pass; clocks fails only because the pending row of
-r12a's clock-pin slew was still listed (the row is removed, the items
-pass); slack, electrical and antenna are open on their pending rows. Open
-are setup at ss in func (-0.059 ns at two MRC endpoints, against -0.285 ns
-in r12a), 3 SRAM data-out pins over their 27.56 fF (worst 53.6 fF) and 2
-nets that break the antenna rule (101 in r12a). No pin is over the slew
-limit. Function, equivalence and rtl on the final netlist, structure,
-crossings, constraints, power, IR drop, placement, macros, grid, routing,
-DRC and LVS pass, and hold passes in both modes at every corner.
+Run r14 takes r13's route repair database (the revised outline, 45%
+starting utilization over every instance, die 3,295.9 by 2,090.1 um, the
+soft blockage north of the centre pair, the route repair's route of every
+net) through the finish stage and the new closing ECO: the ECO revision's
+two stages run with the base's own limits, which repaired r13's last misses
+on the routed database (setup -0.059 ns, 3 SRAM data-out pins over their
+capacitance, 2 antenna nets) by touching 33 cells and routing their 66
+nets again. Each SRAM output over 80% of its 27.56 fF gets a buffer at the
+pin, since a route round the neighbouring pins' wires had laid 250 um of
+wire on the anchor RAM's dout1[0]. The sign-off run in both modes at ss, ff
+and tt gives setup +0.097 ns, hold +0.036 ns, no pin over a slew or
+capacitance limit, no antenna net, and DRC, LVS, IR drop, function,
+equivalence and rtl on the final netlist pass. The own checks on r14 pass.
 
-The ECO revision is **not signed off** either. It is now built in two
-stages on the routed base: the repair stage writes the repaired database
-with the touched nets unrouted and their guides from a global route with
-no wire present, and the route stage routes those nets with every other
-wire kept. The incremental global route that the ECO used before counted
-the routed wires as used room and sent touched nets round by millimetres
-(record r13, section 3). On r13 the ECO touched 92 of 73,081 base cells
-(0.13%), and its sign-off run (excerpt runs/r13_eco_signoff.txt, touched
-instances in runs/r13_eco_touch.txt) ends SIGNOFF FAIL with 29 checks
-passing: slack in both modes at every corner with 60 ps of hold
-uncertainty (setup +0.055 ns, hold +0.016 ns), antenna, clocks, the frozen
-design, DRC and LVS pass; record fails because the run was not recorded,
-and electrical fails: 66 pins over the 1.0 ns transition cap and
-6 SRAM data-out pins over their capacitance, left by a repair margin of
-3% that the repair's own wire estimate could not meet. A trial at 20%
-(e14) cleared every transition miss but read 22 hold endpoints failing
-(both corners loaded, cause not traced); the stage stays at 3% (record
-r13, sections 7 and 8).
+The ECO revision is **not signed off**. Its last sign-off run, r13e on
+r13's base (excerpt runs/r13_eco_signoff.txt, touched instances in
+runs/r13_eco_touch.txt), ends SIGNOFF FAIL with 29 checks passing: slack
+in both modes at every corner with 60 ps of hold uncertainty, antenna,
+clocks, the frozen design, DRC and LVS pass; electrical fails (66 pins
+over the 1.0 ns transition cap and 6 SRAM data-out pins over their
+capacitance, left by a repair margin of 3%), and record fails (run without
+--record). The ECO stages now repair at 20% and buffer the SRAM outputs as
+the closing ECO does; the 22 hold misses read on trial e14 at 20% were
+timed with no wire, since its route session wrote no view and extracted
+nothing (record r14, section 2).
 
 `make signoff` has not been run from a clean checkout. Every miss is in
 signoff/pending with its figure and cause, and every run in the Run Table
@@ -65,23 +57,23 @@ The table gives each target against the measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r13, sign-off bench) |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r13, sign-off bench) |
-| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r13 |
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r14, sign-off bench) |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r14, sign-off bench) |
+| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r14 |
 | Starting utilization | 45% (all instances over the core) | 45.00% | r12, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r13, sign-off goals |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r14, sign-off goals |
 | Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | r12 |
-| Detailed route | no violation | 0 after 13 passes (r12); route repair's route of every net 0 after 14 passes | r12, r13 |
-| Setup WNS at ss, signed off | 0 ns | -0.059 ns (TNS -0.077 ns, func, 2 endpoints) | r13 |
+| Detailed route | no violation | 0 after 13 passes (r12); route repair 0 after 14 passes (r13); closing ECO 0 after 7 passes and two antenna rounds (r14) | r12, r13, r14 |
+| Setup WNS at ss, signed off | 0 ns | +0.097 ns | r14 |
 | Setup at ss after global route | within about 0.6 ns | -0.172 ns | r12 |
-| Hold, every mode and corner | 0 ns | +0.036 ns | r13 |
-| Slew and capacitance | Liberty and 1.5 ns | no slew pin over; 3 SRAM data-out pins over their capacitance (53.6 fF for 27.56) | r13 |
-| Antenna | no violation | 2 nets | r13 |
-| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r13 |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.454 ns, 0.572 ns (own check) | r13 |
-| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 141.7 ps (sign-off; own check 142 ps), 265 ps at ss | r13 |
-| Hold buffers | under 8% of cell area | 0.44% | r13 |
-| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r13 |
+| Hold, every mode and corner | 0 ns | +0.036 ns | r14 |
+| Slew and capacitance | Liberty and 1.5 ns | no pin over | r14 |
+| Antenna | no violation | 0 nets | r14 |
+| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r14 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.455 ns, 0.573 ns (own check) | r14 |
+| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 141.4 ps (sign-off; own check 141 ps), 263 ps at ss | r14 |
+| Hold buffers | under 8% of cell area | 0.44% | r14 |
+| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r14 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
 | ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF FAIL, 29 pass: electrical (66 pins over 1.0 ns, 6 SRAM pins over capacitance) and record fail; 0.13% touched | r13 ECO |
@@ -117,7 +109,11 @@ and at ff each in a session of its own, netlist, SPEF per corner, and a
 stand-alone SDC per mode) under build/flow/views/. The route repair
 stage (`make -C flow route-repair`) sits between the detailed route and
 the finish stage, and the shift-mode hold stage between the global and the
-detailed route (record r12). Global route passes up to 60 units
+detailed route (record r12). The finish stage writes fill and its views to
+build/flow/finish/; the closing ECO then fixes the base's last violations
+on that routed database with the ECO revision's two stages run at the
+base's own limits (`make -C flow close`, then `final`: repair, the touched
+nets routed again, fill and the final views; record r14). Global route passes up to 60 units
 of overflow at macro pin edges as a listed miss and stops above that,
 unless `ALLOW_OVERFLOW=1` is given.
 
