@@ -29,17 +29,32 @@ $(eval $(call eco_stamp,eco_route,$(ROUTE_TCL) $(SDC_ALL) $(ROOT)/flow/route_pro
 
 # The base's final stage writes the parasitics that the ECO reads beside
 # its database.
-ECO_OPENROAD = cd $(ROOT) && BUILD=$(BUILD) BUILD_ECO=$(BUILD_ECO) BASE_DATABASE=$(BASE_DB) THREADS=$(THREADS) \
-	openroad -no_init -no_splash -exit -threads $(THREADS)
+eco_openroad = cd $(ROOT) && $(1) BUILD=$(BUILD) THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Repair stage: the repaired database with the touched nets unrouted, and
-# their guides. Route stage: the touched nets routed, fill and views.
-$(BUILD_ECO)/eco_repaired.odb: $(BUILD_ECO)/stamps/eco.md5 $(BASE_DB) $(KIT)
+# Two rounds, each a repair stage (the repaired database with the touched
+# nets unrouted, and their guides) and a route stage (the touched nets
+# routed, fill and views). The first repairs the base at a 20% margin into
+# first/. Its route leaves a few nets over 1.0 ns that it laid longer than
+# the repair's estimate (run r14e: 29 pins on 3 nets, none of them touched
+# by the repair); the second round repairs those on the first round's
+# extracted wires at 5% and writes the revision's final views.
+ECO_FIRST  := $(BUILD_ECO)/first
+ECO_ROUND1 = BUILD_ECO=$(ECO_FIRST) BASE_DATABASE=$(BASE_DB) ECO_NAME=eco
+ECO_ROUND2 = BUILD_ECO=$(BUILD_ECO) BASE_DATABASE=$(ECO_FIRST)/final.odb ECO_NAME=touchup ECO_REPAIR_MARGIN=5
+
+$(ECO_FIRST)/eco_repaired.odb: $(BUILD_ECO)/stamps/eco.md5 $(BASE_DB) $(KIT)
+	@mkdir -p $(ECO_FIRST)/logs
+	$(call eco_openroad,$(ECO_ROUND1)) -log $(ECO_FIRST)/logs/eco.log flow/eco.tcl
+
+$(ECO_FIRST)/final.odb: $(BUILD_ECO)/stamps/eco_route.md5 $(ECO_FIRST)/eco_repaired.odb
+	$(call eco_openroad,$(ECO_ROUND1)) -log $(ECO_FIRST)/logs/eco_route.log flow/eco_route.tcl
+
+$(BUILD_ECO)/touchup_repaired.odb: $(BUILD_ECO)/stamps/eco.md5 $(ECO_FIRST)/final.odb
 	@mkdir -p $(BUILD_ECO)/logs
-	$(ECO_OPENROAD) -log $(BUILD_ECO)/logs/eco.log flow/eco.tcl
+	$(call eco_openroad,$(ECO_ROUND2)) -log $(BUILD_ECO)/logs/touchup.log flow/eco.tcl
 
-$(BUILD_ECO)/final.odb: $(BUILD_ECO)/stamps/eco_route.md5 $(BUILD_ECO)/eco_repaired.odb
-	$(ECO_OPENROAD) -log $(BUILD_ECO)/logs/eco_route.log flow/eco_route.tcl
+$(BUILD_ECO)/final.odb: $(BUILD_ECO)/stamps/eco_route.md5 $(BUILD_ECO)/touchup_repaired.odb
+	$(call eco_openroad,$(ECO_ROUND2)) -log $(BUILD_ECO)/logs/touchup_route.log flow/eco_route.tcl
 
 eco: $(BUILD_ECO)/final.odb
 

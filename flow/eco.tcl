@@ -106,9 +106,11 @@ foreach corner [dict keys $extraction_rules] {
 # setup at +1.421 ns, but its route log holds no fill, no view and no
 # extraction (no final database was written), so those figures were timed
 # with no wire at all and say nothing of the ECO. The margin is 20% on
-# transition and on capacitance.
+# transition and on capacitance, or ECO_REPAIR_MARGIN: the ECO revision's
+# second round repairs on the first round's extracted wires at 5% (eco.mk).
 set eco_slew_margin 3
-set eco_repair_margin 20
+set eco_repair_margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] ? $::env(ECO_REPAIR_MARGIN) : 20}]
+puts "repair margin: $eco_repair_margin%"
 set slew_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_slew_margin / 100.0)}]
 
 proc net_slew {net} {
