@@ -91,9 +91,10 @@ table lists them in the form of the first.
    R12   AXI pins east of the south row face         medium    AXI pins and ``irq`` in the span west of the south row;     Floorplan check (pin sides) in CI; global route     floorplan check passes; no overflow at
          macro edges once the row is packed east               the pin script and the floorplan check read the span from   congestion at the south edge                        the south-west span (r08)
                                                                the same settings.
-   S5    The base closed without margin exceeds      high      Base repair aims at 0.07 ns of hold (0.04 + 0.03) and       Timing of the routed base with the ECO revision's   r13 at the ECO limits: 282 pins over 1.0
-         the ECO's 2% touch limit: every endpoint              0.99 ns of transition while its constraints keep 0.04 ns    constraints at ss and ff in both modes, and the     ns, setup -0.059 ns, one hold endpoint
-         with 0 to 20 ps of hold slack and every               and 1.5 ns.                                                 count of instances that the ECO would touch         (the both-corner reading); the ECO touched
-         net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  92 of 73,081 base cells (0.13%) and left
-                                                                                                                                                                               66 pins over 1.0 ns (record r13)
+   S5    The base closed without margin exceeds      high      Base repair aims at 0.07 ns of hold (0.04 + 0.03) and       Timing of the routed base with the ECO revision's   r14 at the ECO limits: 260 pins over 1.0
+         the ECO's 2% touch limit: every endpoint              0.99 ns of transition while its constraints keep 0.04 ns    constraints at ss and ff in both modes, and the     ns, setup +0.097 ns, one hold endpoint
+         with 0 to 20 ps of hold slack and every               and 1.5 ns.                                                 count of instances that the ECO would touch         (the both-corner reading); the ECO (two
+         net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  rounds) touched 1,094 of 73,116 base
+                                                                                                                                                                               cells (1.50%) and left 2 pins at 1.006 ns
+                                                                                                                                                                               (record r14)
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

@@ -101,7 +101,8 @@ with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
 nominal at tt), over every register and SRAM clock pin in func mode
 (``make check-clock-tree-final``). The SRAM clock pins rest on a
 typical-only timing view, so figures that include them are estimates. The
-ECO revision of r13 moved the latest pin by 8 ps at ss (3.462 ns).
+ECO revision of r14 (run r14e) moves the latest pin by 16 ps at ss
+(3.471 ns, skew 0.580 ns).
 
 .. table:: Clock tree, run r14 routed
 

@@ -14,12 +14,13 @@ unchanged since commit d5c6b47) through the finish stage and a new closing
 ECO of two stages, then GDS and the full sign-off run with --record. Its
 first closing ECO (r14a, commit 33c40a9) left two SRAM outputs over their
 capacitance and was run again with the buffer of section 4 (r14, commit
-d41bf29); only r14 went to sign-off. The closing ECO ran at 14 threads,
-the sign-off at 8 jobs.
+d41bf29); only r14 went to sign-off. The closing ECO ran at 8 threads in
+r14a and at 14 in r14, the sign-off at 8 jobs.
 
-Run r14e is the ECO revision built on r14 with the ECO stages at a 20%
-repair margin and the same buffer at the SRAM outputs, at 7 threads, then
-signed off with its own configuration.
+Run r14e is the ECO revision built on r14: a first round of the ECO stages
+at a 20% repair margin with the same buffer at the SRAM outputs (7
+threads), a second round at 5% on the first round's extracted wires (14
+threads), then the sign-off with its own configuration and --record.
 
 2. Trial e14 Read Again
 =======================
@@ -136,25 +137,112 @@ input. ``make views`` wrote the base's 9 views from r14 (PASS views).
 6. ECO Revision r14e
 ====================
 
-The ECO revision's run on r14 had not ended when this section was written.
-Its repair stage (flow/eco.tcl at a 20% margin, at 7 threads) found 898
-slew and 1 capacitance violation on its estimate, resized 809 cells, added
-73 buffers and buffered one SRAM output at the pin; setup needed no
-repair and hold only the both-corner reading. It touched 883 cells and
-2,576 nets. The touch check on its repaired database, before the route,
-counts 883 of 73,116 base cells (1.21%): 74 added, 419 resized, 388
-resized and moved.
+The ECO revision of r14 ran the ECO stages of commit d41bf29 (20% repair
+margin, SRAM outputs buffered at the pin) at 7 threads into build/eco:
+
+.. table:: First round on r14 (build/eco/first, reports/eco.rpt and the logs)
+
+   ======================================  =========================================
+   Step                                    Result
+   ======================================  =========================================
+   Base at the ECO limits                  260 pins over 1.0 ns, setup +0.097 ns,
+                                           hold ss +0.190 ns, ff -0.608 ns (the
+                                           both-corner reading, one endpoint)
+   repair_design, 20% margin               898 slew and 1 capacitance findings;
+                                           809 resized, 73 buffers
+   SRAM outputs buffered at the pin        1 (u_grid_ram3 dout0[4], 22.2 fF)
+   Setup and hold repair                   none needed (hold: the both-corner
+                                           reading)
+   Touched                                 883 cells, 2,576 nets
+   Route of the touched nets               clean after 10 passes (20,313 ... 32,
+                                           0), 1,062 unreadable nets routed again
+   Antenna rounds                          182 diodes on 69 nets, clean after 9
+                                           passes; 20 on 11, clean after 7; 0 left
+   After the route, extracted              29 pins over 1.0 ns on 3 nets, setup
+                                           +0.081 ns
+   Time                                    repair 6 minutes, route 75 minutes
+   ======================================  =========================================
+
+None of the 3 nets left over 1.0 ns had a cell touched by the repair. Net
+_003624_ (a buf_2 driving 10 loads) read 0.918 ns on 97.8 fF of wire in
+the base, below the repair's 0.8 ns target only on its estimate, and
+1.075 ns on 118.2 fF after the ECO route. A second round (commit
+a280c75, eco.mk) now repairs the first round's extracted wires at a 5%
+margin into build/eco: 11 slew findings, 6 resized and 1 buffer, setup
+repair 1 resized (+0.081 to +0.182 ns before the route), 8 cells and 19
+nets touched. Its legalization first stopped on the tie-cell padding check
+(DPL-0011 on a cell that nothing moved, next to the first round's fill and
+diodes); the check now runs again without the padding when only it fails
+(commit 84a8d50). The route was clean after 8 passes with 1,116 unreadable
+nets, one antenna round (1 diode) clean after 6 passes, 0 antenna nets,
+and 2 pins over 1.0 ns remain: the xor2_4 _087566_ drives 90.8 fF of wire
+to u_mrc_eq.low_sum_i[10] at 1.006 ns. It read 0.959 ns in the base and
+1.004 ns after the first round; xor2_4 is the largest of its family and
+repair_design added no buffer on it in either round.
+
+The repair stages of both rounds were run again with the committed
+flow/eco.tcl on the same inputs (round 1 of the ECO and the closing ECO
+of the base): each wrote a repaired database byte for byte the same as
+the runs above, so the later edits to eco.tcl (the margin from the
+environment, the legalization check) change neither result. The stamps
+of those stages were renewed on that basis, not by a rerun of their
+routes.
+
+``signoff run signoff/teds_demod_eco.toml -j 10 --record`` on r14e
+(excerpt runs/r14e_eco_signoff.txt, 58 minutes) ends SIGNOFF OPEN for
+``teds_demod_eco``: 29 checks pass, electrical is open on its pending row
+(the 2 pins at 1.006 ns, in both modes at ss), and rebuilt, levels, faults
+and record are not applicable (record wrote the revision's 17 figures to
+runs/signoff.csv). Slack passes in both modes at every corner with 60 ps
+of hold uncertainty, and the touch-share goal reads 1.75% against 2% (it
+counts a cell both resized and moved twice).
+
+.. table:: ECO revision, r13e and r14e at sign-off
+
+   ==================================  ====================  ====================
+   Figure                              r13e                  r14e
+   ==================================  ====================  ====================
+   Pins over 1.0 ns at ss              66                    2 (1.006 ns)
+   SRAM outputs over capacitance       6                     0
+   Setup WNS at ss                     +0.055 ns             +0.086 ns
+   Hold WNS at 60 ps, every mode and   +0.016 ns             +0.016 ns
+   corner
+   Touched base cells (own check)      92 (0.13%)            1,094 (1.50%)
+   Antenna, DRC, LVS                   pass                  pass
+   ==================================  ====================  ====================
+
+The touch check (``make eco-touch``) counts 1,094 of 73,116 base cells:
+278 added (203 of them antenna diodes), 425 resized and 391 resized and
+moved; the list is runs/r14e_eco_touch.txt, written by the check, and the
+check fails on its bad input (4.50%). The other own checks on the ECO
+database pass: the clock tree in both modes at every corner (ss insertion
+3.471 ns, skew 0.580 ns, port registers within 0.254 ns of their mean; tt
+clock-pin slew 0.143 ns), hold buffers 0.43% of 467,390 um2, scan shift
+through all 8 chains of the ECO netlist. ``make eco-views`` wrote the ECO
+revision's 9 views (PASS views).
 
 7. Misses and What Was Not Checked
 ==================================
 
+- The ECO revision is not signed off: 2 pins at 1.006 ns on the net of
+  the xor2_4 _087566_ (90.8 fF of wire, one load). repair_design neither
+  sized it (largest of its family) nor buffered it in either round. A
+  buffer beside the driver for such nets, as for the SRAM outputs, is the
+  next fix; it was not written or run.
 - ``make signoff`` has not been run from a clean checkout: r14 restarts
   from r13's route repair database, whose stages are unchanged since
   commit d5c6b47.
-- The hold repair of both ECO stages still loads both corners in one
+- The stamps of the closing ECO and of the ECO's two rounds were renewed
+  by hand after eco.tcl changed, on the byte-for-byte comparison of their
+  repair stages in section 6; their route stages were not run again.
+- The hold repair of the ECO stages still loads both corners in one
   session; the AXI endpoint it cannot repair is that reading, and sign-off,
   which times one corner a session, passes hold.
 - Each route on a routed database routes again about 1,100 nets whose
-  wires the router cannot read back (DRT-1010; 1,082 to 1,108 in r14).
+  wires the router cannot read back (DRT-1010; 1,062 to 1,116 in r14 and
+  r14e). Their wires change without a touched cell and the touch ratio does
+  not count them; net _003624_ of section 6 may be one of them.
 - r14a's logs were overwritten by r14's; its figures above are from the
   session's console output.
+- The rtl check still rests 14 of 13,214 compare points on random cycles
+  in both revisions.

@@ -42,6 +42,7 @@ parasitics in r07. Hold is at ff.
    r13   d5c6b47  10          sign-off (GDS)       -0.059    -0.1       +0.036    37 (GR)         0    462,941     66,659
    r13e  afd4ff8  10          ECO sign-off (GDS)   +0.055    0.0        +0.016    --              0    463,190     66,659
    r14   8527003  10          sign-off (GDS)       +0.097    0.0        +0.036    37 (GR)         0    463,157     66,659
+   r14e  a34bf83  10          ECO sign-off (GDS)   +0.086    0.0        +0.016    --              0    467,390     66,659
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -83,7 +84,9 @@ configuration (60 ps hold uncertainty, 1.0 ns transition cap). Run r14
 (record r14) is r13's route repair database through the finish stage and
 the closing ECO (the ECO stages with the base's own limits), and the first
 run with SIGNOFF PASS for ``teds_demod``; its timing and hold are the
-sign-off command's.
+sign-off command's. Run r14e is the ECO revision of r14 in two ECO rounds,
+signed off with its own configuration (SIGNOFF OPEN on 2 pins at
+1.006 ns).
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -37,21 +37,25 @@ and tt gives setup +0.097 ns, hold +0.036 ns, no pin over a slew or
 capacitance limit, no antenna net, and DRC, LVS, IR drop, function,
 equivalence and rtl on the final netlist pass. The own checks on r14 pass.
 
-The ECO revision is **not signed off**. Its last sign-off run, r13e on
-r13's base (excerpt runs/r13_eco_signoff.txt, touched instances in
-runs/r13_eco_touch.txt), ends SIGNOFF FAIL with 29 checks passing: slack
-in both modes at every corner with 60 ps of hold uncertainty, antenna,
-clocks, the frozen design, DRC and LVS pass; electrical fails (66 pins
-over the 1.0 ns transition cap and 6 SRAM data-out pins over their
-capacitance, left by a repair margin of 3%), and record fails (run without
---record). The ECO stages now repair at 20% and buffer the SRAM outputs as
-the closing ECO does; the 22 hold misses read on trial e14 at 20% were
-timed with no wire, since its route session wrote no view and extracted
-nothing (record r14, section 2).
+The ECO revision is **not signed off**: 2 pins are 6 ps over its 1.0 ns
+transition cap. Run r14e builds it on r14 in two ECO rounds (record r14,
+section 6): the first repairs at a 20% margin on the repair's estimate
+with the SRAM outputs buffered at the pin (883 cells), the second at 5% on
+the first round's extracted wires (8 cells); each routes only its touched
+nets. Its sign-off run (excerpt runs/r14e_eco_signoff.txt, touched
+instances in runs/r14e_eco_touch.txt) ends SIGNOFF OPEN with 29 checks passing: slack passes in both
+modes at every corner with 60 ps of hold uncertainty, and antenna, clocks,
+the frozen design and the touch-share goal pass; electrical is open on its
+pending row: the xor2_4 _087566_ drives 90.8 fF of wire to
+u_mrc_eq.low_sum_i[10] at 1.006 ns, at the largest size of its family,
+and neither round buffered it. The touch check counts 1,094 of 73,116 base
+cells (1.50%, limit 2%). The 22 hold misses that trial e14 read at 20%
+were timed with no wire, since its route session wrote no view and
+extracted nothing (record r14, section 2).
 
-`make signoff` has not been run from a clean checkout. Every miss is in
-signoff/pending with its figure and cause, and every run in the Run Table
-of runs/.
+`make signoff` has not been run from a clean checkout: r14 restarts from
+r13's route repair database. Every miss is in signoff/pending with its
+figure and cause, and every run in the Run Table of runs/.
 
 The table gives each target against the measured result.
 
@@ -76,7 +80,7 @@ The table gives each target against the measured result.
 | Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r14 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
-| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF FAIL, 29 pass: electrical (66 pins over 1.0 ns, 6 SRAM pins over capacitance) and record fail; 0.13% touched | r13 ECO |
+| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF OPEN, 29 pass: electrical open (2 pins at 1.006 ns); setup +0.086 ns, hold +0.016 ns at 60 ps, DRC and LVS pass; 1.50% touched (goal reads 1.75%) | r14e |
 
 ## Building and testing
 
