@@ -239,6 +239,75 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$sram_master" *]
 puts "SRAM outputs buffered at the pin: $sram_out_buffers"
 
 # ==========================================================================
+# Drivers at their largest size
+# ==========================================================================
+
+# repair_design reads a violation on the extracted wire, resizes the
+# driver, and buffers the net only where its own placement estimate of the
+# wire still reads over the limit. A driver already at the largest size of
+# its family on a wire longer than its estimate is left as it was: the ECO
+# revision r14e kept xor2_4 _087566_ at 1.006 ns on net _000916_ (226 um
+# from driver to its one load, 92.5 fF extracted; 0.959 ns in the base).
+# Each net that still reads over the repair target after repair_design on
+# the extracted wires, with a standard-cell driver that has no larger cell,
+# gets a buffer at the driver's pin taking every load, so that the driver
+# sees a few microns of wire and the buffer the rest.
+#
+# The step serves the ECO revision's 1.0 ns cap (ECO_LIMITS reliability)
+# only. The base's closing ECO, signed off in run r14, runs without it:
+# with it, the closing ECO of r14 would also buffer load_slew15654/X
+# (buf_16, 1.493 ns on 353.7 fF against the base's 1.5 ns limit), which
+# run r14 signed off unbuffered.
+set large_net_cell sky130_fd_sc_hd__buf_8
+set large_net_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_repair_margin / 100.0)}]
+set largest_masters [dict create]
+set large_nets {}
+if {$eco_limits eq "reliability"} {
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+        # An output with no net reads NULL.
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL} || [dict exists $clock_nets [get_full_name $net]]} continue
+        set master_name [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master_name eq $sram_master} continue
+        if {![dict exists $largest_masters $master_name]} {
+            dict set largest_masters $master_name [expr {[larger_cell $master_name] eq ""}]
+        }
+        if {![dict get $largest_masters $master_name]} continue
+        set slew 0.0
+        foreach net_pin [get_pins -of_objects $net] {
+            set slew [expr {max($slew, [get_property $net_pin slew_max])}]
+        }
+        if {$slew > $large_net_limit} {
+            lappend large_nets [list $pin $net $slew]
+        }
+    }
+}
+set large_net_buffers 0
+foreach entry $large_nets {
+    lassign $entry pin net slew
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {![llength $loads]} continue
+    set driver [sta::sta_to_db_pin $pin]
+    if {$driver eq "NULL" || $driver eq ""} {
+        fail "driver [get_full_name $pin] not found in the database"
+    }
+    set box [$driver getBBox]
+    lassign [nearest_row_site $block [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    set cap [$net capacitance [sta::find_scene ss] max]
+    insert_buffer -buffer_cell $large_net_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name large_out -net_name large_out_net
+    puts [format "largest driver %s (%s): %.3f ns, %.1f fF, buffer at the pin (%.1f, %.1f)" \
+        [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] $slew [expr {$cap * 1e15}] $x $y]
+    incr large_net_buffers
+}
+if {$eco_limits eq "reliability"} {
+    puts "nets over [format %.3f $large_net_limit] ns at a largest driver buffered at the pin: $large_net_buffers"
+} else {
+    puts "nets at a largest driver: step not run with the base's limits"
+}
+
+# ==========================================================================
 # Setup
 # ==========================================================================
 
