@@ -94,7 +94,7 @@ table lists them in the form of the first.
    S5    The base closed without margin exceeds      high      Base repair aims at 0.07 ns of hold (0.04 + 0.03) and       Timing of the routed base with the ECO revision's   r14 at the ECO limits: 260 pins over 1.0
          the ECO's 2% touch limit: every endpoint              0.99 ns of transition while its constraints keep 0.04 ns    constraints at ss and ff in both modes, and the     ns, setup +0.097 ns, one hold endpoint
          with 0 to 20 ps of hold slack and every               and 1.5 ns.                                                 count of instances that the ECO would touch         (the both-corner reading); the ECO (two
-         net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  rounds) touched 1,094 of 73,116 base
-                                                                                                                                                                               cells (1.50%) and left 2 pins at 1.006 ns
-                                                                                                                                                                               (record r14)
+         net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  rounds, r14f) touched 1,089 of 73,116
+                                                                                                                                                                               base cells (1.49%) and signed off
+                                                                                                                                                                               (records r14, r15)
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

@@ -101,8 +101,8 @@ with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
 nominal at tt), over every register and SRAM clock pin in func mode
 (``make check-clock-tree-final``). The SRAM clock pins rest on a
 typical-only timing view, so figures that include them are estimates. The
-ECO revision of r14 (run r14e) moves the latest pin by 16 ps at ss
-(3.471 ns, skew 0.580 ns).
+ECO revision of r14 (run r14f) moves the latest pin 3 ps earlier at
+ss (3.452 ns, skew 0.569 ns).
 
 .. table:: Clock tree, run r14 routed
 
@@ -274,7 +274,8 @@ The ECO revision is made on the base's routed database in two stages:
 flow/eco.tcl repairs transition and hold and writes the repaired database
 with the touched nets unrouted, and flow/eco_route.tcl routes those nets
 with every other wire kept, then places fill and writes the views. The
-base's final views come from the same two stages run with the base's own
+ECO revision runs the two stages twice, the second round on the first
+round's extracted wires. The base's final views come from the same two stages run with the base's own
 limits on the finished base (its closing ECO). The ECO revision's
 netlist, placement and clock-tree structure are frozen. Clock buffers may be
 resized, and at most 2% of the instances may be added, resized or moved a

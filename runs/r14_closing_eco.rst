@@ -213,8 +213,9 @@ counts a cell both resized and moved twice).
 
 The touch check (``make eco-touch``) counts 1,094 of 73,116 base cells:
 278 added (203 of them antenna diodes), 425 resized and 391 resized and
-moved; the list is runs/r14e_eco_touch.txt, written by the check, and the
-check fails on its bad input (4.50%). The other own checks on the ECO
+moved; the list was runs/r14e_eco_touch.txt, written by the check
+(replaced by run r14f's list, record r15), and the check fails on its bad
+input (4.50%). The other own checks on the ECO
 database pass: the clock tree in both modes at every corner (ss insertion
 3.471 ns, skew 0.580 ns, port registers within 0.254 ns of their mean; tt
 clock-pin slew 0.143 ns), hold buffers 0.43% of 467,390 um2, scan shift

@@ -37,25 +37,31 @@ and tt gives setup +0.097 ns, hold +0.036 ns, no pin over a slew or
 capacitance limit, no antenna net, and DRC, LVS, IR drop, function,
 equivalence and rtl on the final netlist pass. The own checks on r14 pass.
 
-The ECO revision is **not signed off**: 2 pins are 6 ps over its 1.0 ns
-transition cap. Run r14e builds it on r14 in two ECO rounds (record r14,
-section 6): the first repairs at a 20% margin on the repair's estimate
-with the SRAM outputs buffered at the pin (883 cells), the second at 5% on
-the first round's extracted wires (8 cells); each routes only its touched
-nets. Its sign-off run (excerpt runs/r14e_eco_signoff.txt, touched
-instances in runs/r14e_eco_touch.txt) ends SIGNOFF OPEN with 29 checks passing: slack passes in both
-modes at every corner with 60 ps of hold uncertainty, and antenna, clocks,
-the frozen design and the touch-share goal pass; electrical is open on its
-pending row: the xor2_4 _087566_ drives 90.8 fF of wire to
-u_mrc_eq.low_sum_i[10] at 1.006 ns, at the largest size of its family,
-and neither round buffered it. The touch check counts 1,094 of 73,116 base
-cells (1.50%, limit 2%). The 22 hold misses that trial e14 read at 20%
-were timed with no wire, since its route session wrote no view and
-extracted nothing (record r14, section 2).
+The ECO revision is **signed off**: run r14f ends SIGNOFF PASS for
+`teds_demod_eco` (30 checks pass; record runs/r15_clean_build.rst,
+excerpt runs/r14f_eco_signoff.txt, touched instances in
+runs/r14f_eco_touch.txt, figures in runs/signoff.csv). It is built on
+r14's routed database in two ECO rounds: the first repairs at a 20% margin
+on the repair's estimate, with the SRAM outputs over 80% of their
+capacitance buffered at the pin, and a buf_8 at the pin of each net over
+the repair target whose driver is the largest of its family (9 nets); the
+second repairs at 5% on the first round's extracted wires (14 cells). Each
+routes only its touched nets. Sign-off gives no pin over the 1.0 ns
+transition cap, setup +0.062 ns and hold +0.015 ns with 60 ps of hold
+uncertainty in both modes at every corner, antenna, clocks, frozen design,
+DRC and LVS pass; the touch check counts 1,089 of 73,116 base cells
+(1.49%, limit 2%). Run r14e, the same ECO without the largest-driver
+buffers, had left 2 pins at 1.006 ns (record r14, section 6).
 
-`make signoff` has not been run from a clean checkout: r14 restarts from
-r13's route repair database. Every miss is in signoff/pending with its
-figure and cause, and every run in the Run Table of runs/.
+`make signoff` has not yet completed from a clean checkout. Run r15
+(record r15) is `make signoff` on a clean clone of commit f44f20d with an
+empty build folder: it rebuilt the base revision byte for byte the same as
+r14 up to its GDS (3 h 40 min at 8 threads), and the rest of the target
+was still running when this was written. One `make signoff` of both
+revisions takes about 8 to 9 hours.
+
+Every miss is in signoff/pending with its figure and cause, and every run
+in the Run Table of runs/.
 
 The table gives each target against the measured result.
 
@@ -80,7 +86,7 @@ The table gives each target against the measured result.
 | Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r14 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
-| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF OPEN, 29 pass: electrical open (2 pins at 1.006 ns); setup +0.086 ns, hold +0.016 ns at 60 ps, DRC and LVS pass; 1.50% touched (goal reads 1.75%) | r14e |
+| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF PASS, 30 pass: no pin over 1.0 ns, setup +0.062 ns, hold +0.015 ns at 60 ps, DRC and LVS pass; 1.49% touched (goal reads 1.77%) | r14f |
 
 ## Building and testing
 
