@@ -212,6 +212,21 @@ proc nearest_row_site {block x y} {
     return $best
 }
 
+# Inserts a buffer of the cell at the nearest row site to an output pin,
+# taking the given loads of its net; the buffer and its net are named
+# NAME and NAME_net. Returns the site in microns.
+proc buffer_at_pin {pin loads cell name} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        fail "output [get_full_name $pin] not found in the database"
+    }
+    set box [$iterm getBBox]
+    set site [nearest_row_site [ord::get_db_block] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $site -buffer_name $name -net_name ${name}_net
+    return $site
+}
+
 set sram_cap_limit  0.02756e-12
 set sram_cap_share  0.8
 set sram_out_cell   sky130_fd_sc_hd__buf_4
@@ -223,15 +238,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$sram_master" *]
     if {$cap <= $sram_cap_share * $sram_cap_limit} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
     if {![llength $loads]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-        fail "SRAM output [get_full_name $pin] not found in the database"
-    }
-    set box [$iterm getBBox]
-    lassign [nearest_row_site [ord::get_db_block] [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
-    insert_buffer -buffer_cell $sram_out_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name sram_out -net_name sram_out_net
+    lassign [buffer_at_pin $pin $loads $sram_out_cell sram_out] x y
     puts [format "SRAM output %s: %.1f fF, buffer at the pin (%.1f, %.1f)" [get_full_name $pin] \
         [expr {$cap * 1e15}] $x $y]
     incr sram_out_buffers
@@ -287,16 +294,8 @@ foreach entry $large_nets {
     lassign $entry pin net slew
     set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
     if {![llength $loads]} continue
-    set driver [sta::sta_to_db_pin $pin]
-    if {$driver eq "NULL" || $driver eq ""} {
-        fail "driver [get_full_name $pin] not found in the database"
-    }
-    set box [$driver getBBox]
-    lassign [nearest_row_site $block [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]] x y
     set cap [$net capacitance [sta::find_scene ss] max]
-    insert_buffer -buffer_cell $large_net_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name large_out -net_name large_out_net
+    lassign [buffer_at_pin $pin $loads $large_net_cell large_out] x y
     puts [format "largest driver %s (%s): %.3f ns, %.1f fF, buffer at the pin (%.1f, %.1f)" \
         [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] $slew [expr {$cap * 1e15}] $x $y]
     incr large_net_buffers
