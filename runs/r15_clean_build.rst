@@ -181,8 +181,17 @@ stage and in the finish stage, 10 in the route repair and 14 in the
 closing ECO's route (r14's detailed route log is empty, so that stage's
 count is not known).
 
-The rest of ``make signoff`` (the base's sign-off run, its own checks and
-views, then the ECO revision) was still running when this section was
+``make signoff`` then ran the base's sign-off run
+(``signoff run signoff/teds_demod.toml -j 8``, excerpt
+runs/r15_signoff.txt, 16:45 to 17:40): **SIGNOFF PASS for teds_demod**, 30
+checks passing, and frozen, rebuilt, levels and faults not applicable. The
+record check passes 18 of 18: every figure equals the one that r14's run
+wrote to runs/signoff.csv (setup +0.097 ns, hold +0.036 ns, 463,157 um2
+of standard cells). The same checks pass as in r14's run; r14's record check was
+not applicable, since it wrote the figures.
+
+The own checks on the final database, the views and the ECO revision,
+which follow in the target, were still running when this section was
 written.
 
 5. Misses and What Was Not Checked
@@ -201,13 +210,16 @@ written.
 - The ECO's own checks were run one by one (section 3.2), not through
   ``make eco-checks``. ``make eco-views`` (with ``VIEW_FLOW`` empty, so
   that it rebuilt nothing) wrote the ECO revision's 9 views (PASS views).
-- flow/eco.tcl is part of the closing ECO's stamp, so commit 678cdf3 made
-  the base's closing ECO stale by stamp in the main build folder. Its
-  repair stage was run again on the same input and wrote the same
-  database byte for byte (section 2), and r15 rebuilt the same final
-  database; on that basis the stamp was renewed by hand and the outputs
-  after it touched in chain order. The closing ECO's route was not run
-  again with commit 678cdf3.
+- flow/eco.tcl is part of the stamps of the closing ECO and of both ECO
+  rounds. Commit 678cdf3 made the closing ECO stale by stamp in the main
+  build folder, and commit 1a2769c (one proc for the buffer at a pin, no
+  change of behaviour) the closing ECO and both rounds of r14f. The three
+  repair stages were run again with commit 1a2769c on the same inputs at
+  2 threads and wrote their repaired databases, guides and figures byte
+  for byte as before, and r15 rebuilt the same final database of the
+  base; on that basis the stamps were renewed by hand and the outputs
+  after them touched in chain order. The route stages were not run again
+  with these commits.
 - The closing ECO leaves load_slew15654/X (buf_16 on the web0 net of the
   north grid RAMs, 353.7 fF) at 1.493 ns against the base's 1.5 ns, 7 ps
   inside the limit; the largest-driver step would buffer it, and does not

@@ -44,7 +44,8 @@ parasitics in r07. Hold is at ff.
    r14   8527003  10          sign-off (GDS)       +0.097    0.0        +0.036    37 (GR)         0    463,157     66,659
    r14e  a34bf83  10          ECO sign-off (GDS)   +0.086    0.0        +0.016    --              0    467,390     66,659
    r14f  678cdf3  10          ECO sign-off (GDS)   +0.062    0.0        +0.015    --              0    467,540     66,659
-   r15   f44f20d  10          GDS (clean build)    --        --         --        37 (GR)         --   463,157     66,659
+   r15   f44f20d  10          sign-off (GDS),      +0.097    0.0        +0.036    37 (GR)         0    463,157     66,659
+                              clean build
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -93,7 +94,7 @@ at the pin of each net over the repair target whose driver is the largest
 of its family, and the first with SIGNOFF PASS for ``teds_demod_eco``.
 Run r15 (record r15) is ``make signoff`` on a clean clone of commit
 f44f20d with an empty build folder; its stage databases are r14's byte for
-byte, so its figures are r14's.
+byte, and its sign-off run (SIGNOFF PASS) gives r14's figures.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -56,9 +56,10 @@ buffers, had left 2 pins at 1.006 ns (record r14, section 6).
 `make signoff` has not yet completed from a clean checkout. Run r15
 (record r15) is `make signoff` on a clean clone of commit f44f20d with an
 empty build folder: it rebuilt the base revision byte for byte the same as
-r14 up to its GDS (3 h 40 min at 8 threads), and the rest of the target
-was still running when this was written. One `make signoff` of both
-revisions takes about 8 to 9 hours.
+r14 up to its GDS (3 h 40 min at 8 threads), and its sign-off run gave
+SIGNOFF PASS for `teds_demod` with every figure equal to r14's (excerpt
+runs/r15_signoff.txt). The own checks, the views and the ECO revision follow in the target and had not ended when this was written. One `make signoff` of both revisions takes
+about 8 to 9 hours.
 
 Every miss is in signoff/pending with its figure and cause, and every run
 in the Run Table of runs/.
