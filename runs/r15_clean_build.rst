@@ -190,18 +190,27 @@ wrote to runs/signoff.csv (setup +0.097 ns, hold +0.036 ns, 463,157 um2
 of standard cells). The same checks pass as in r14's run; r14's record check was
 not applicable, since it wrote the figures.
 
-The own checks on the final database, the views and the ECO revision,
-which follow in the target, were still running when this section was
-written.
+The target's own checks on the final database then passed, each failing
+on its bad input (17:40 to 17:50): the clock tree in both modes at every
+corner (ss insertion 3.455 ns, skew 0.573 ns, port registers within
+0.263 ns of their mean; tt clock-pin slew 0.141 ns, r14's figures), scan
+shift through all 8 chains of the final netlist, the four-state run and
+the idle clock-gate check, hold buffers 0.44% of the standard-cell area,
+and the floorplan check (44.97% utilization). ``make views`` wrote the
+base's 9 views (PASS views). The target then began the ECO revision with
+the ECO stages of commit f44f20d (r14e's, without the largest-driver
+step) at 17:50; that part did not end within the session and gives no
+result.
 
 5. Misses and What Was Not Checked
 ==================================
 
 - ``make signoff`` has not completed from a clean checkout: r15 is a
-  build of commit f44f20d, whose ECO stages are r14e's, and it had not
-  reached the ECO revision when this record was written. The ECO revision
-  r14f was built in the main build folder, on r14's database, which r15
-  shows to be what a clean build gives.
+  build of commit f44f20d, whose ECO stages are r14e's, and its ECO part
+  did not end within the session. The ECO revision r14f was built in
+  the main build folder, on r14's database, which r15 shows to be what a
+  clean build gives; the ECO revision has not been built from a clean
+  checkout.
 - Time: r15 took 3 h 40 min from an empty folder to the base's GDS at 8
   threads. With the base's sign-off (about 1 h), its own checks and views,
   the two ECO rounds (about 2 h at 7 threads) and the ECO's sign-off

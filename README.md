@@ -53,13 +53,17 @@ DRC and LVS pass; the touch check counts 1,089 of 73,116 base cells
 (1.49%, limit 2%). Run r14e, the same ECO without the largest-driver
 buffers, had left 2 pins at 1.006 ns (record r14, section 6).
 
-`make signoff` has not yet completed from a clean checkout. Run r15
-(record r15) is `make signoff` on a clean clone of commit f44f20d with an
-empty build folder: it rebuilt the base revision byte for byte the same as
-r14 up to its GDS (3 h 40 min at 8 threads), and its sign-off run gave
-SIGNOFF PASS for `teds_demod` with every figure equal to r14's (excerpt
-runs/r15_signoff.txt). The own checks, the views and the ECO revision follow in the target and had not ended when this was written. One `make signoff` of both revisions takes
-about 8 to 9 hours.
+`make signoff` has not yet completed from a clean checkout. Run r15 (record
+r15) is `make signoff` on a clean clone of commit f44f20d with an empty
+build folder: it rebuilt the base revision byte for byte the same as r14 up
+to its GDS (3 h 40 min at 8 threads), its sign-off run gave SIGNOFF PASS
+for `teds_demod` with every figure equal to r14's (excerpt
+runs/r15_signoff.txt), and its own checks on the final database passed with
+r14's figures and it wrote the base's views. Its ECO part, with commit
+f44f20d's ECO stages (those of r14e), started and did not end within the
+session, so the ECO revision has not been built from a clean checkout. One
+`make signoff` of both revisions takes about 8 to 9 hours, the steps
+running one after the other.
 
 Every miss is in signoff/pending with its figure and cause, and every run
 in the Run Table of runs/.
