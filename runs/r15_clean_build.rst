@@ -199,15 +199,18 @@ the idle clock-gate check, hold buffers 0.44% of the standard-cell area,
 and the floorplan check (44.97% utilization). ``make views`` wrote the
 base's 9 views (PASS views). The target then began the ECO revision with
 the ECO stages of commit f44f20d (r14e's, without the largest-driver
-step) at 17:50; that part did not end within the session and gives no
-result.
+step) at 17:50. Its first round's repair stage (17:52) wrote the same
+repaired database and guides as r14e's first round, byte for byte; the
+target was then stopped by hand at 17:53, in that round's route, to
+leave the cores to the CI check before the end of the session. The ECO
+revision of f44f20d is r14e's, which the current flow has replaced.
 
 5. Misses and What Was Not Checked
 ==================================
 
 - ``make signoff`` has not completed from a clean checkout: r15 is a
-  build of commit f44f20d, whose ECO stages are r14e's, and its ECO part
-  did not end within the session. The ECO revision r14f was built in
+  build of commit f44f20d, whose ECO stages are r14e's, and it was stopped
+  by hand in the route of the ECO's first round. The ECO revision r14f was built in
   the main build folder, on r14's database, which r15 shows to be what a
   clean build gives; the ECO revision has not been built from a clean
   checkout.
