@@ -201,7 +201,7 @@ base's 9 views (PASS views). The target then began the ECO revision with
 the ECO stages of commit f44f20d (r14e's, without the largest-driver
 step) at 17:50. Its first round's repair stage (17:52) wrote the same
 repaired database and guides as r14e's first round, byte for byte; the
-target was then stopped by hand at 17:53, in that round's route, to
+target was then stopped at 17:53, in that round's route, to
 leave the cores to the CI check before the end of the session. The ECO
 revision of f44f20d is r14e's, which the current flow has replaced.
 
@@ -210,7 +210,7 @@ revision of f44f20d is r14e's, which the current flow has replaced.
 
 - ``make signoff`` has not completed from a clean checkout: r15 is a
   build of commit f44f20d, whose ECO stages are r14e's, and it was stopped
-  by hand in the route of the ECO's first round. The ECO revision r14f was built in
+  in the route of the ECO's first round. The ECO revision r14f was built in
   the main build folder, on r14's database, which r15 shows to be what a
   clean build gives; the ECO revision has not been built from a clean
   checkout.
@@ -229,7 +229,7 @@ revision of f44f20d is r14e's, which the current flow has replaced.
   repair stages were run again with commit 1a2769c on the same inputs at
   2 threads and wrote their repaired databases, guides and figures byte
   for byte as before, and r15 rebuilt the same final database of the
-  base; on that basis the stamps were renewed by hand and the outputs
+  base; on that basis the stamps were rewritten without a rerun and the outputs
   after them touched in chain order. The route stages were not run again
   with these commits.
 - The closing ECO leaves load_slew15654/X (buf_16 on the web0 net of the

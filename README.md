@@ -59,7 +59,7 @@ build folder: it rebuilt the base revision byte for byte the same as r14 up
 to its GDS (3 h 40 min at 8 threads), its sign-off run gave SIGNOFF PASS
 for `teds_demod` with every figure equal to r14's (excerpt
 runs/r15_signoff.txt), and its own checks on the final database passed with
-r14's figures and it wrote the base's views. It was stopped by hand in the
+r14's figures and it wrote the base's views. It was stopped in the
 ECO revision's first round (commit f44f20d's ECO stages, those of r14e), so
 the ECO revision has not been built from a clean checkout. One `make
 signoff` of both revisions takes about 8 to 9 hours, the steps running one
