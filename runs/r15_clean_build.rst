@@ -187,8 +187,8 @@ runs/r15_signoff.txt, 16:45 to 17:40): **SIGNOFF PASS for teds_demod**, 30
 checks passing, and frozen, rebuilt, levels and faults not applicable. The
 record check passes 18 of 18: every figure equals the one that r14's run
 wrote to runs/signoff.csv (setup +0.097 ns, hold +0.036 ns, 463,157 um2
-of standard cells). The same checks pass as in r14's run; r14's record check was
-not applicable, since it wrote the figures.
+of standard cells). The same checks pass as in r14's run; r14's record
+check was not applicable, since it wrote the figures.
 
 The target's own checks on the final database then passed, each failing
 on its bad input (17:40 to 17:50): the clock tree in both modes at every
@@ -229,11 +229,11 @@ revision of f44f20d is r14e's, which the current flow has replaced.
   repair stages were run again with commit 1a2769c on the same inputs at
   2 threads and wrote their repaired databases, guides and figures byte
   for byte as before, and r15 rebuilt the same final database of the
-  base; on that basis the stamps were rewritten without a rerun and the outputs
-  after them touched in chain order. The route stages were not run again
+  base; on that basis the stamps were rewritten without a rerun and the
+  outputs after them touched in chain order. The route stages were not run again
   with these commits.
-- The closing ECO leaves load_slew15654/X (buf_16 on the web0 net of the
-  north grid RAMs, 353.7 fF) at 1.493 ns against the base's 1.5 ns, 7 ps
+- The closing ECO leaves load_slew15654/X (a buf_16 on 353.7 fF, read on
+  r14's finish database) at 1.493 ns against the base's 1.5 ns, 7 ps
   inside the limit; the largest-driver step would buffer it, and does not
   run with the base's limits (section 2).
 - Round 1 of r14f left 42 pins over 1.0 ns and 3 antenna nets after its
