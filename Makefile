@@ -277,6 +277,18 @@ eco-views:
 # From a clean checkout: both revisions to GDS, the full sign-off run of
 # each in both modes, the project's own checks on their final databases and
 # the views. Every step runs, and the target fails if any of them failed.
+# Once the base is at GDS, two lanes run side by side: the base's sign-off,
+# own checks and views (SIDE_THREADS cores) beside the two ECO rounds
+# (THREADS cores); then the ECO's own checks and views (SIDE_THREADS) beside
+# its sign-off (THREADS). The side lane's output goes to build/logs/ and is
+# printed when the lane ends. The lanes share no file that either writes,
+# and each make reads the content stamps through files of its own
+# (flow/Makefile). A base that does not reach GDS stops the target; an ECO
+# that does not reach GDS leaves its sign-off and checks to run one after
+# another, as each would build it again. On 15 cores: THREADS=8
+# SIDE_THREADS=7.
+SIDE_THREADS ?= $(THREADS)
+SIDE_LOGS    := build/logs
 own-checks: final
 	@status=0; \
 	for check in check-clock-tree-final check-clock-tree-bad scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad \
@@ -309,11 +321,31 @@ signoff-report: gds
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out build/signoff/full
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-report THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory views THREADS=$(THREADS) || status=1; \
+	@mkdir -p $(SIDE_LOGS); \
+	$(MAKE) --no-print-directory gds THREADS=$(THREADS) || \
+	  { echo "FAIL signoff: the base revision did not reach GDS; no sign-off step was run"; exit 1; }; \
+	status=0; \
+	( status=0; \
+	  $(MAKE) --no-print-directory signoff-report THREADS=$(SIDE_THREADS) || status=1; \
+	  $(MAKE) --no-print-directory own-checks THREADS=$(SIDE_THREADS) || status=1; \
+	  $(MAKE) --no-print-directory views THREADS=$(SIDE_THREADS) || status=1; \
+	  exit $$status ) > $(SIDE_LOGS)/signoff_base.log 2>&1 & side=$$!; \
+	echo "=== base sign-off, own checks and views: $(SIDE_LOGS)/signoff_base.log"; \
+	eco=0; $(MAKE) --no-print-directory eco-gds THREADS=$(THREADS) || { eco=1; status=1; }; \
+	wait $$side || { echo "MISS base sign-off lane"; status=1; }; \
+	echo "=== $(SIDE_LOGS)/signoff_base.log"; cat $(SIDE_LOGS)/signoff_base.log; \
+	if [ $$eco -ne 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory eco-views THREADS=$(THREADS) || status=1; \
+	  exit $$status; \
+	fi; \
+	( status=0; \
+	  $(MAKE) --no-print-directory eco-checks THREADS=$(SIDE_THREADS) || status=1; \
+	  $(MAKE) --no-print-directory eco-views THREADS=$(SIDE_THREADS) || status=1; \
+	  exit $$status ) > $(SIDE_LOGS)/signoff_eco_checks.log 2>&1 & side=$$!; \
+	echo "=== ECO own checks and views: $(SIDE_LOGS)/signoff_eco_checks.log"; \
 	$(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-views THREADS=$(THREADS) || status=1; \
+	wait $$side || { echo "MISS ECO checks lane"; status=1; }; \
+	echo "=== $(SIDE_LOGS)/signoff_eco_checks.log"; cat $(SIDE_LOGS)/signoff_eco_checks.log; \
 	exit $$status

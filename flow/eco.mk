@@ -12,12 +12,13 @@ TOUCH_LIMIT_PCT ?= 2
 # Content stamps
 # ==========================================================================
 
-# As in the base flow, a stamp is rewritten only when its inputs change.
+# As in the base flow, a stamp is rewritten only when its inputs change,
+# through a file of the make's own.
 define eco_stamp
 $(BUILD_ECO)/stamps/$(1).md5: FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call eco_stamp,eco,$(ROUTE_TCL) $(SDC_ALL) $(ROOT)/flow/route_procs.tcl $(ROOT)/flow/eco_load.tcl $(ROOT)/flow/eco.tcl))

@@ -118,6 +118,10 @@ stamp.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, runs the
 full sign-off of each (`build/signoff/full/`, `build/signoff/eco/`), the
 project's own checks on both final databases and writes the views of both.
+Once the base is at GDS it runs two lanes side by side: the base's sign-off,
+own checks and views beside the two ECO rounds, then the ECO's own checks
+and views beside its sign-off. The side lane takes `SIDE_THREADS` cores and
+writes to build/logs/; on 15 cores, `make signoff THREADS=8 SIDE_THREADS=7`.
 The stages are also targets: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, and the views `make views` (GDS, LEF, Liberty at ss
 and at ff each in a session of its own, netlist, SPEF per corner, and a
