@@ -174,8 +174,8 @@ four-state-bad: $(SRAM_COPY)
 # A gate stuck open, or one whose test enable is inverted, changes no output
 # and escapes the bench, so each must fail here.
 clock-gate-bad: $(SRAM_COPY)
-	$(call own_check_bad,four-state,$(CHECKS)/clock_gate_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_bad --patch tests/cases/clock_gate_bad.patch,^FAIL clock-gate: the pipeline clock ran)
-	$(call own_check_bad,four-state,$(CHECKS)/clock_gate_test_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_test_bad --patch tests/cases/clock_gate_test_bad.patch,^FAIL clock-gate: the pipeline clock ran)
+	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_bad --patch tests/cases/clock_gate_bad.patch,^FAIL clock-gate: the pipeline clock ran)
+	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_test_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_test_bad --patch tests/cases/clock_gate_test_bad.patch,^FAIL clock-gate: the pipeline clock ran)
 
 # Hold-buffer area
 HOLD_BUFFERS = HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl
