@@ -96,5 +96,5 @@ table lists them in the form of the first.
          with 0 to 20 ps of hold slack and every               and 1.5 ns.                                                 count of instances that the ECO would touch         (the both-corner reading); the ECO (two
          net from 1.0 to 1.5 ns fails the ECO                                                                                                                                  rounds, r14f) touched 1,089 of 73,116
                                                                                                                                                                                base cells (1.49%) and signed off
-                                                                                                                                                                               (records r14, r15)
+                                                                                                                                                                               (records r14, r15, r16)
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

@@ -46,6 +46,8 @@ parasitics in r07. Hold is at ff.
    r14f  678cdf3  10          ECO sign-off (GDS)   +0.062    0.0        +0.015    --              0    467,540     66,659
    r15   f44f20d  10          sign-off (GDS),      +0.097    0.0        +0.036    37 (GR)         0    463,157     66,659
                               clean build
+   r16   e86035d  10          sign-off (GDS),      +0.097    0.0        +0.036    37 (GR)         0    463,157     66,659
+                              both revisions       +0.062    0.0        +0.015    --              0    467,540
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -95,6 +97,11 @@ of its family, and the first with SIGNOFF PASS for ``teds_demod_eco``.
 Run r15 (record r15) is ``make signoff`` on a clean clone of commit
 f44f20d with an empty build folder; its stage databases are r14's byte for
 byte, and its sign-off run (SIGNOFF PASS) gives r14's figures.
+Run r16 (record r16) is ``make signoff`` on a clean clone of commit
+e86035d in r15's build folder: it reran the closing ECO and everything
+after it, rebuilt r14 and r14f byte for byte, and both sign-off runs give
+SIGNOFF PASS with their figures (first line the base, second the ECO
+revision).
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -16,6 +16,45 @@ Review and the Anchor Refinement Study.
 
 ## Status
 
+**Release 1.0** is commit e86035d (the commits after it add the records
+of run r16 and rename the pass line of `make clock-gate-bad`). `make
+signoff` built both revisions to GDS from a clean checkout and signed both
+off (runs r15 and r16, record runs/r16_release.rst). Run r15 was `make signoff` on a clean clone of
+commit f44f20d with an empty build folder, which built the base to GDS,
+signed it off and was stopped in the ECO revision's first round. Run r16
+was `make signoff THREADS=8 SIDE_THREADS=7` on a clean clone of commit
+e86035d in the same build folder. The stamps are by content, so it reran
+every stage whose inputs had changed since f44f20d (the closing ECO and
+after) and every sign-off step. Both revisions came out byte for byte as
+r14 and r14f (the GDS files differ only in their date records). The
+sign-off command gave SIGNOFF PASS for `teds_demod` and for
+`teds_demod_eco`, and each record check passed against runs/signoff.csv
+(excerpts runs/r16_signoff.txt and runs/r16_eco_signoff.txt). Every own
+check passed and each failed on its bad input, and the views of both
+revisions were written. From the clean clone to the end, r16 took
+3 h 05 min at 8 and 7 threads (18:32 to 21:36).
+
+Closed in release 1.0: the base revision and the ECO revision, both
+signed off; the ECO within its touch budget (1.49% of the base's cells);
+the views of both revisions and the Integration Datasheet; the report
+excerpts in runs/; `make signoff` from a clean checkout.
+
+Open in release 1.0, each a listed miss with its figure in signoff/pending
+or in record r16, section 7:
+- Global route leaves 37 units of overflow at the macros' data-pin edges,
+  which the detailed router clears.
+- The clean build ran as two runs, r15 and r16, in one build folder. No
+  single uninterrupted run from an empty folder has been made; from r15's
+  and r16's times it would take about 6 h 10 min.
+- The rtl check rests 14 of 13,214 compare points on random cycles.
+  Mutant survivors 9 and 10 (the pipeline clock gate held open, a power
+  fault only) escape the bench; the project's clock-gate check fails on
+  the same two faults planted in the RTL (`make clock-gate-bad`).
+- The base's load_slew15654/X reads 1.493 ns, against its 1.5 ns limit.
+- The ECO stages' own hold reading loads both corners in one session
+  (s_axi_rdata[29] SCD -0.605 ns). Sign-off times one corner per session,
+  and hold passes there.
+
 The base revision is **signed off**: run r14 ends SIGNOFF PASS for
 `teds_demod` (29 checks pass; record runs/r14_closing_eco.rst, excerpt
 runs/r14_signoff.txt, figures in runs/signoff.csv). RTL is frozen at
@@ -53,45 +92,37 @@ DRC and LVS pass; the touch check counts 1,089 of 73,116 base cells
 (1.49%, limit 2%). Run r14e, the same ECO without the largest-driver
 buffers, had left 2 pins at 1.006 ns (record r14, section 6).
 
-`make signoff` has not yet completed from a clean checkout. Run r15 (record
-r15) is `make signoff` on a clean clone of commit f44f20d with an empty
-build folder: it rebuilt the base revision byte for byte the same as r14 up
-to its GDS (3 h 40 min at 8 threads), its sign-off run gave SIGNOFF PASS
-for `teds_demod` with every figure equal to r14's (excerpt
-runs/r15_signoff.txt), and its own checks on the final database passed with
-r14's figures and it wrote the base's views. It was stopped in the
-ECO revision's first round (commit f44f20d's ECO stages, those of r14e), so
-the ECO revision has not been built from a clean checkout. One `make
-signoff` of both revisions takes about 8 to 9 hours, the steps running one
-after the other.
-
 Every miss is in signoff/pending with its figure and cause, and every run
 in the Run Table of runs/.
 
-The table gives each target against the measured result.
+The table gives each target against the measured result. Runs r14 (base)
+and r14f (ECO) made the signed databases; run r16, `make signoff` at
+commit e86035d, rebuilt both byte for byte and its sign-off runs gave the
+same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r14, sign-off bench) |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r14, sign-off bench) |
-| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r14 |
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r14 and r16, sign-off bench) |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r14 and r16, sign-off bench) |
+| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r14, r16 |
 | Starting utilization | 45% (all instances over the core) | 45.00% | r12, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r14, sign-off goals |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r14, r16, sign-off goals |
 | Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | r12 |
 | Detailed route | no violation | 0 after 13 passes (r12); route repair 0 after 14 passes (r13); closing ECO 0 after 7 passes and two antenna rounds (r14) | r12, r13, r14 |
-| Setup WNS at ss, signed off | 0 ns | +0.097 ns | r14 |
+| Setup WNS at ss, signed off | 0 ns | +0.097 ns | r14, r16 |
 | Setup at ss after global route | within about 0.6 ns | -0.172 ns | r12 |
-| Hold, every mode and corner | 0 ns | +0.036 ns | r14 |
-| Slew and capacitance | Liberty and 1.5 ns | no pin over | r14 |
-| Antenna | no violation | 0 nets | r14 |
-| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r14 |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.455 ns, 0.573 ns (own check) | r14 |
-| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 141.4 ps (sign-off; own check 141 ps), 263 ps at ss | r14 |
-| Hold buffers | under 8% of cell area | 0.44% | r14 |
-| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r14 |
+| Hold, every mode and corner | 0 ns | +0.036 ns | r14, r16 |
+| Slew and capacitance | Liberty and 1.5 ns | no pin over | r14, r16 |
+| Antenna | no violation | 0 nets | r14, r16 |
+| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r14, r16 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.455 ns, 0.573 ns (own check) | r14, r16 |
+| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 141.4 ps (sign-off; own check 141 ps), 263 ps at ss | r14, r16 |
+| Hold buffers | under 8% of cell area | 0.44% | r14, r16 |
+| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r14, r16 |
 | Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
-| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF PASS, 30 pass: no pin over 1.0 ns, setup +0.062 ns, hold +0.015 ns at 60 ps, DRC and LVS pass; 1.49% touched (goal reads 1.77%) | r14f |
+| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | both SIGNOFF PASS, every own check passes, the databases of r14 and r14f byte for byte | r15 (f44f20d) and r16 (e86035d) |
+| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF PASS (r16: 31 pass, the record check among them): no pin over 1.0 ns, setup +0.062 ns, hold +0.015 ns at 60 ps, DRC and LVS pass; 1.49% touched (goal reads 1.77%) | r14f, r16 |
 
 ## Building and testing
 
