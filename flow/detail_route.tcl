@@ -26,10 +26,10 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-# Counted only. In run r08 a repair here, with its legalizer free to move
-# routed cells, sent the router back to 21,982 violations, and the route
-# stalled at 77. The route repair stage repairs them on the routed wires
-# with every cell locked and no added margin.
+# Counted only. A repair here lets its legalizer move routed cells, which
+# sends the router back to tens of thousands of violations. The route
+# repair stage repairs them on the routed wires with every cell locked and
+# no added margin.
 set antenna_nets [check_antennas -report_file $build/reports/antenna_route.rpt]
 
 # ==========================================================================

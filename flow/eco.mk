@@ -35,10 +35,10 @@ eco_openroad = cd $(ROOT) && $(1) BUILD=$(BUILD) THREADS=$(THREADS) openroad -no
 # Two rounds, each a repair stage (the repaired database with the touched
 # nets unrouted, and their guides) and a route stage (the touched nets
 # routed, fill and views). The first repairs the base at a 20% margin into
-# first/. Its route leaves a few nets over 1.0 ns that it laid longer than
-# the repair's estimate (run r14e: 29 pins on 3 nets, none of them touched
-# by the repair); the second round repairs those on the first round's
-# extracted wires at 5% and writes the revision's final views.
+# first/. Its route can leave a few nets over 1.0 ns, laid longer than the
+# repair's estimate, that the repair did not touch. The second round
+# repairs those on the first round's extracted wires at 5% and writes the
+# revision's final views.
 ECO_FIRST  := $(BUILD_ECO)/first
 ECO_ROUND1 = BUILD_ECO=$(ECO_FIRST) BASE_DATABASE=$(BASE_DB) ECO_NAME=eco
 ECO_ROUND2 = BUILD_ECO=$(BUILD_ECO) BASE_DATABASE=$(ECO_FIRST)/final.odb ECO_NAME=touchup ECO_REPAIR_MARGIN=5

@@ -98,16 +98,11 @@ foreach corner [dict keys $extraction_rules] {
 
 # repair_design finds violations on the base's extracted wires but places
 # its buffers and sizes on its own placement estimate of each net, which
-# reads lower. With a 3% margin the ECO of run r13 left 66 pins over
-# 1.0 ns and 6 SRAM data-out pins over their capacitance at sign-off; on
-# r13's base, repair_design at 3% left 49 pins over on the base's own
-# wires, at 20% none. Trial e14 ran the whole ECO at 20%: no pin over
-# 1.0 ns after its route. Its report read 22 hold endpoints failing and
-# setup at +1.421 ns, but its route log holds no fill, no view and no
-# extraction (no final database was written), so those figures were timed
-# with no wire at all and say nothing of the ECO. The margin is 20% on
-# transition and on capacitance, or ECO_REPAIR_MARGIN: the ECO revision's
-# second round repairs on the first round's extracted wires at 5% (eco.mk).
+# reads lower. A small margin therefore leaves pins over the transition cap,
+# and SRAM data-out pins over their capacitance, on the base's own wires.
+# The margin is 20% on transition and on capacitance, or ECO_REPAIR_MARGIN.
+# The ECO revision's second round repairs on the first round's extracted
+# wires at 5% (eco.mk).
 set eco_slew_margin 3
 set eco_repair_margin [expr {[info exists ::env(ECO_REPAIR_MARGIN)] ? $::env(ECO_REPAIR_MARGIN) : 20}]
 puts "repair margin: $eco_repair_margin%"
@@ -181,10 +176,9 @@ repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 # ==========================================================================
 
 # An SRAM output drives at most 27.56 fF (max_capacitance in the macro's
-# Liberty). The closing ECO of run r14 left the anchor RAM's dout1[0] at
-# 53 fF after repair_design had seen it: the net's buffer stood 100 um west
-# of the pin, and its detailed route went 62 um north from the pin on met4
-# and back south on met3 and met2, round the wires of the pins beside it.
+# Liberty). repair_design can leave such a net over the limit where its
+# buffer stands far from the pin and the detailed route detours round the
+# wires of the pins beside it.
 # Each output whose net reads over 80% of the limit on the extracted wires
 # at ss gets a buffer at the pin, which takes every load of the net; the
 # legalization below puts it on the nearest free site, so that the pin's
@@ -252,19 +246,15 @@ puts "SRAM outputs buffered at the pin: $sram_out_buffers"
 # repair_design reads a violation on the extracted wire, resizes the
 # driver, and buffers the net only where its own placement estimate of the
 # wire still reads over the limit. A driver already at the largest size of
-# its family on a wire longer than its estimate is left as it was: the ECO
-# revision r14e kept xor2_4 _087566_ at 1.006 ns on net _000916_ (226 um
-# from driver to its one load, 92.5 fF extracted; 0.959 ns in the base).
+# its family on a wire longer than its estimate is left over the limit.
 # Each net that still reads over the repair target after repair_design on
 # the extracted wires, with a standard-cell driver that has no larger cell,
 # gets a buffer at the driver's pin taking every load, so that the driver
 # sees a few microns of wire and the buffer the rest.
 #
 # The step serves the ECO revision's 1.0 ns cap (ECO_LIMITS reliability)
-# only. The base's closing ECO, signed off in run r14, runs without it:
-# with it, the closing ECO of r14 would also buffer load_slew15654/X
-# (buf_16, 1.493 ns on 353.7 fF against the base's 1.5 ns limit), which
-# run r14 signed off unbuffered.
+# only. The base's closing ECO runs without it, because at the base's
+# 1.5 ns limit the repair target would also buffer nets that already pass.
 set large_net_cell sky130_fd_sc_hd__buf_8
 set large_net_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_repair_margin / 100.0)}]
 set largest_masters [dict create]
@@ -310,9 +300,8 @@ if {$eco_limits eq "reliability"} {
 # Setup
 # ==========================================================================
 
-# The ECO keeps setup at or above zero at ss. A base that misses it (run
-# r13: -0.059 ns at two MRC endpoints after its route repair) is repaired
-# here in func, before hold, 0.1 ns past zero on the base's wires.
+# The ECO keeps setup at or above zero at ss. A base that misses it is
+# repaired here in func, before hold, 0.1 ns past zero on the base's wires.
 set eco_setup_margin 0.1
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
@@ -377,19 +366,14 @@ if {[catch {legalize_changed $block $base_cells} message]} {
 # ==========================================================================
 
 # The global router counts every detailed-routed wire present when it
-# starts as used room. On the routed base that left the touched nets of the
-# r09 trial no room near their pins, and their guides went round by
-# millimetres (_005586_ from 260 um to 3,130 um). A trial on run r12's
-# routed database moved 191 cells: with the wires present the incremental
-# route gave the 561 touched nets 72.9 mm of guides for 43.4 mm of
-# half-perimeter, with no wire present 47.9 mm.
+# starts as used room. On a routed database that leaves the touched nets
+# no room near their pins, and their guides detour by millimetres.
 #
-# So the repaired database is written with every untouched wire, and the
-# guides of the touched nets come from a global route of every net on a
-# copy in memory with no wire left; eco_route.tcl puts them on the touched
-# nets of the written database. The route takes the base stage's ten
-# congestion iterations. In trial e13 on r12a the 620 touched nets of the
-# base took 121.5 mm of guides this way, against 125.6 mm in the base.
+# The repaired database is therefore written with every untouched wire,
+# and the guides of the touched nets come from a global route of every net
+# on a copy in memory with no wire left. eco_route.tcl puts them on the
+# touched nets of the written database. The route takes the base stage's
+# ten congestion iterations.
 # The database is renamed to NAME_repaired.odb once the guides are written.
 set touched [dict create]
 foreach inst [$block getInsts] {

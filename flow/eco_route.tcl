@@ -78,8 +78,8 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-# Two rounds of diodes, as in the route repair stage: in trial e13 the route
-# left 124 antenna nets against 101 in its base.
+# Two rounds of diodes, as in the route repair stage, because the route of
+# the touched nets leaves antenna nets of its own.
 set eco_antenna_rounds 2
 lassign [repair_routed_antennas $block $eco_antenna_rounds $antenna_margin_route $route_options \
     $eco_build/reports/${eco_name}_antenna.rpt $markers] antenna_before antenna_nets diodes_added markers

@@ -60,10 +60,9 @@ check_placement
 # Clock levelling
 # ==========================================================================
 
-# The tree stage chose its delay cells on placement estimates. In run r09
-# the latest register of each tap was off its extracted arrival at ss by
-# 0.130 ns (standard deviation over the taps) on those estimates, and by
-# 0.055 ns on the global route. The taps are levelled again on the routes.
+# The tree stage chose its delay cells on placement estimates, which read
+# the tap arrivals much farther from their extracted values than the global
+# route does. The taps are levelled again on the routes.
 # The delay cells are legalised and routed with the repair buffers below.
 level_clock_taps [clock_taps [ord::get_db_block]] -global_routing
 

@@ -167,9 +167,9 @@ puts "soft channel blockages: $blockages"
 
 # The placer sees no macro as an obstacle to wiring, and left alone it
 # splits the MRC logic north and south of the anchor RAM, whose nets then
-# go round the RAM in the global route (runs r08, r09). A soft blockage
-# over the band north of the pair keeps the logic on one side; repair
-# buffers and legalization may still use it.
+# go round the RAM in the global route. A soft blockage over the band
+# north of the pair keeps the logic on one side. Repair buffers and
+# legalization may still use it.
 set closed_south [expr {$centre_y + $sram_height + $centre_north_margin}]
 set closed_north [expr {$north_y - $centre_north_margin}]
 if {$closed_north - $closed_south > 1.0} {

@@ -10,8 +10,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The placer's own repair only weights nets here. Its buffers are not kept,
 # because they raise the density target until the placement diverges, and
 # resize.tcl repairs the placed netlist instead. Its two virtual repairs
-# take about 18 of the stage's 24 minutes, so CI leaves them out: none of
-# CI's checks on this database judges timing.
+# take most of the stage's time, and CI leaves them out because none of its
+# checks on this database judges timing.
 if {$::env(PLACE_TIMING_DRIVEN)} {
     global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 } else {

@@ -117,8 +117,8 @@ proc route_and_count {options} {
 
     # Nets that keep their wires keep their guides too. The router leaves
     # them in place for its first three passes and then moves those at a
-    # violation. A net with a wire and no guide is fixed, and with every
-    # guide cleared the r09 ECO route stalled at 327 violations on them.
+    # violation. A net with a wire and no guide is fixed, and a route with
+    # every guide cleared stalls on violations against such wires.
     set kept 0
     foreach net [$block getNets] {
         if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
@@ -245,8 +245,8 @@ proc write_routed_views {block folder} {
 # ==========================================================================
 
 # A Verilog module has one name space for wires and instances, and a SPEF
-# net named as a cell is not found when it is read back (STA-1650, every
-# clock net of the tree in run r12). Such nets are renamed.
+# net named as a cell is not found when it is read back (STA-1650). The
+# clock tree names each of its nets after the driver. Such nets are renamed.
 proc rename_nets_apart {block} {
     set renamed 0
     foreach net [$block getNets] {

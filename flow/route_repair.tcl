@@ -44,12 +44,11 @@ global_route -start_incremental
 # ==========================================================================
 
 # A copy of the pipeline clock gate drives its few registers without a
-# leaf buffer. In run r12 two copies of seven registers gave up to 0.178 ns
-# of clock-pin slew at tt, over the 0.150 ns limit, on routed wires longer
-# than their placement. A copy whose pins see more than 0.24 ns at ss (about
-# 0.150 ns at tt) is split in two by location. The split comes after the
-# incremental route starts, which otherwise leaves the new nets without
-# guides and open (run r12b).
+# leaf buffer, so routed wires longer than their placement can take its
+# clock-pin slew over the 0.150 ns limit at tt. A copy whose pins see more
+# than 0.24 ns at ss (about 0.150 ns at tt) is split in two by location.
+# The split comes after the incremental route starts, which otherwise
+# leaves the new nets without guides and open.
 set gate_slew_limit 0.24
 set split_gates {}
 sta::worst_slack -max
@@ -103,10 +102,10 @@ foreach line $split_gates {
 
 # Every net is estimated from its placement and the SPEF then replaces the
 # estimate on each net it holds. Without an estimate the resizer times a
-# net that it changes on pin loads alone (EST-0027), which in run r12b left
-# a chain of its own wire buffers at 2.46 ns of slew and 133 fF after the
-# route. The estimate follows the split, since the estimator stops on nets
-# made in the database after it (EST-0104).
+# net that it changes on pin loads alone (EST-0027), which can leave its own
+# wire buffers far over the slew limit after the route. The estimate
+# follows the split, since the estimator stops on nets made in the
+# database after it (EST-0104).
 estimate_parasitics -placement
 foreach corner [dict keys $extraction_rules] {
     read_spef -corner $corner $build/reports/route_repair_before_$corner.spef
@@ -117,8 +116,8 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# The route below moves every net, so setup repair aims 0.2 ns past zero
-# here: run r12b reached +0.106 ns before its route and -0.103 ns after it.
+# The route below moves every net and can cost about 0.2 ns of setup.
+# Setup repair therefore aims 0.2 ns past zero here.
 set route_repair_setup_margin 0.2
 repair_timing -setup -setup_margin $route_repair_setup_margin -max_passes $repair_passes
 
@@ -147,9 +146,9 @@ legalize_changed $block $cells_before
 # ==========================================================================
 
 # Every signal net is routed again from its guides. On a loaded database a
-# route of the touched nets alone stalled at a few hundred violations
-# against wires it could not move (ECO stage, run r09), while the route
-# from the guides ends clean as the first route does.
+# route of the touched nets alone stalls at a few hundred violations
+# against wires it cannot move, while the route from the guides ends clean
+# as the first route does.
 lassign [clear_touched_wires $block $cells_before] touched_cells touched_nets
 puts "route repair: $touched_cells cells added, resized or moved, $touched_nets nets touched"
 foreach net [$block getNets] {
@@ -169,9 +168,9 @@ set markers [route_and_count $route_options]
 set antenna_rerouted [check_antennas -report_file $build/reports/antenna_route_repair_rerouted.rpt]
 
 # The diodes above were placed for the wires before the new route, which
-# left 87 antenna nets in run r12b. Up to two rounds of diodes follow on
-# the new wires, with no margin, each with a route that keeps every other
-# wire and guide. The database before them is kept beside the stage.
+# leaves many nets over the antenna rule. Up to two rounds of diodes follow
+# on the new wires, with no margin, each with a route that keeps every
+# other wire and guide. The database before them is kept beside the stage.
 write_db $build/5_3_route_repair_rerouted.odb
 set antenna_rounds_routed 2
 lassign [repair_routed_antennas $block $antenna_rounds_routed $antenna_margin_route $route_options \

@@ -70,7 +70,7 @@ set strip_margin     20.0
 # Least open span of the south edge west of the south row, for the AXI pins.
 set south_span_min   1000.0
 # The band between the centre pair and the north row is closed to the
-# placer, this far clear of both macro faces (run r10c).
+# placer, this far clear of both macro faces.
 set centre_north_margin 60.0
 
 # ==========================================================================

@@ -6,16 +6,16 @@
 # Clock tree
 # ==========================================================================
 
-# Trunk and tap buffers. On the placed design of run r08, buf_16 stages
-# 1.5 mm apart reached the latest sink at 3.36 ns against 3.54 ns with
-# clkbuf_16; 1.0 mm stages, lighter taps or clkbuf_16 leaves were later.
+# Trunk and tap buffers. buf_16 is faster than clkbuf_16 into the trunk's
+# load at ss. A stage's delay is mostly the buffer's own, so stages are
+# 1.5 mm long, and shorter ones would add more delay than they save.
 set trunk_buffer     sky130_fd_sc_hd__buf_16
 set trunk_spacing    1500.0
 set tap_pitch        300.0
 set tap_fanout       512
 # Leaves and gate copies are sized for the 150 ps clock-pin slew limit at
-# the typical corner: clkbuf_8 leaves of 24 to 32 registers gave up to
-# 199 ps and copies of the 4x gate with 16 registers 204 ps.
+# the typical corner, which clkbuf_8 leaves of a full cluster and copies of
+# the 4x gate with 16 registers miss.
 set leaf_buffer      sky130_fd_sc_hd__clkbuf_16
 set cluster_size     32
 set cluster_diameter 150.0
@@ -41,11 +41,10 @@ set hold_margin      0.03
 # Track reductions for global routing, which leave the detailed router room
 # at pins and vias on the lower layers. The vertical layers keep most of
 # their tracks: a macro's top edge leaves one or two in the row of cells
-# above it, and 0.35 on met2 took those for 42 units of overflow at the
-# data pins of the centre pair and the south row.
+# above it, and a larger cut on met2 takes those, which leaves overflow at
+# the data pins of the centre pair and the south row.
 set route_adjustment {met1 0.45 met2 0.15 met3 0.10 met4 0.00}
-# Overflow at macro pin edges passed on to the detailed router (run r08
-# left 37 units there, 14.4% of the routing resource in use).
+# Overflow at macro pin edges passed on to the detailed router
 set pin_overflow_limit 60
 # Detailed-route passes at most (the router stops when clean), antenna
 # repair iterations after global routing (with antenna_margin percent of
@@ -57,8 +56,7 @@ set antenna_rounds   1
 set antenna_margin_route 0
 set repair_passes    10
 # Setup repair after global routing aims 0.1 ns past zero, with the last
-# gasp moves. Run r11 stopped at -0.423 ns after four passes with no
-# margin; ten passes with the margin reached -0.172 ns there (run r12).
+# gasp moves. With no margin and fewer passes it stops well short of zero.
 set route_setup_margin 0.1
 set diode_cell       sky130_fd_sc_hd__diode_2
 set antenna_margin   30

@@ -7,9 +7,9 @@ source flow/load.tcl
 # The earlier stages repair hold with the func constraints and the scan
 # controls free. In shift mode the AXI inputs count from the mean arrival
 # at the clk registers, and the AXI registers, behind the aclk gate, are
-# clocked later than that mean: run r09 missed hold there by 0.083 ns at
-# ff. The shift constraints cannot replace the func ones in one session,
-# so this stage is a session of its own.
+# clocked later than that mean, which can leave hold short there at ff.
+# The shift constraints cannot replace the func ones in one session, so
+# this stage is a session of its own.
 read_views
 read_db $build/5_1_global_route.odb
 set block [ord::get_db_block]

@@ -68,10 +68,9 @@ if {[$clock_net getWire] ne "NULL"} {
     # extract_parasitics keeps its result in the extractor. The timer sees
     # it only once it is written and read back as SPEF.
     # ss takes the kit's maximum RC rules and ff its minimum, as the flow
-    # does; tt takes the nominal rules beside them. Until run r13 tt took
-    # the maximum rules, which read the clock-pin slew 9 ps higher than
-    # the sign-off command's typical corner (r13: 0.151 ns here against
-    # its 141.7 ps; 0.142 ns with the nominal rules).
+    # does. tt takes the nominal rules beside them, because the maximum
+    # rules read the clock-pin slew higher than the sign-off command's
+    # typical corner.
     define_process_corner -ext_model_index 0 X
     if {$corner eq "tt"} {
         set rules [string map {.max. .nom.} [dict get $extraction_rules ss]]
