@@ -314,11 +314,15 @@ eco-checks: eco
 	    HOLD_DB=build/eco/final.odb NETLIST=build/eco/final.v || { echo "MISS $$check (ECO)"; status=1; }; \
 	done; exit $$status
 
+# make signoff runs both with the release bars (RELEASE_FLAGS), under which
+# nothing may be open. RELEASE_FLAGS=--record instead renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+RELEASE_FLAGS ?= --release
 signoff-eco: eco-gds
-	signoff run signoff/teds_demod_eco.toml -j $(THREADS) --out build/signoff/eco
+	signoff run signoff/teds_demod_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/eco
 
 signoff-report: gds
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --out build/signoff/full
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/full
 
 signoff:
 	@mkdir -p $(SIDE_LOGS); \
@@ -326,7 +330,7 @@ signoff:
 	  { echo "FAIL signoff: the base revision did not reach GDS; no sign-off step was run"; exit 1; }; \
 	status=0; \
 	( status=0; \
-	  $(MAKE) --no-print-directory signoff-report THREADS=$(SIDE_THREADS) || status=1; \
+	  $(MAKE) --no-print-directory signoff-report THREADS=$(SIDE_THREADS) SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
 	  $(MAKE) --no-print-directory own-checks THREADS=$(SIDE_THREADS) || status=1; \
 	  $(MAKE) --no-print-directory views THREADS=$(SIDE_THREADS) || status=1; \
 	  exit $$status ) > $(SIDE_LOGS)/signoff_base.log 2>&1 & side=$$!; \
@@ -335,7 +339,7 @@ signoff:
 	wait $$side || { echo "MISS base sign-off lane"; status=1; }; \
 	echo "=== $(SIDE_LOGS)/signoff_base.log"; cat $(SIDE_LOGS)/signoff_base.log; \
 	if [ $$eco -ne 0 ]; then \
-	  $(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
 	  $(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
 	  $(MAKE) --no-print-directory eco-views THREADS=$(THREADS) || status=1; \
 	  exit $$status; \
@@ -345,7 +349,7 @@ signoff:
 	  $(MAKE) --no-print-directory eco-views THREADS=$(SIDE_THREADS) || status=1; \
 	  exit $$status ) > $(SIDE_LOGS)/signoff_eco_checks.log 2>&1 & side=$$!; \
 	echo "=== ECO own checks and views: $(SIDE_LOGS)/signoff_eco_checks.log"; \
-	$(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS) SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
 	wait $$side || { echo "MISS ECO checks lane"; status=1; }; \
 	echo "=== $(SIDE_LOGS)/signoff_eco_checks.log"; cat $(SIDE_LOGS)/signoff_eco_checks.log; \
 	exit $$status

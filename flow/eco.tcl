@@ -34,7 +34,8 @@ foreach corner [dict keys $extraction_rules] {
 
 set base_cells [cell_record $block]
 
-set before [figures]
+# The base's timing, each mode and corner in a session of its own
+set before [read_timing $base_database [file rootname $base_database] $eco_build/reports/${eco_name}_base_timing]
 
 # ==========================================================================
 # Clock tree
@@ -391,7 +392,7 @@ puts "touched: $touched_cells cells, $touched_nets nets to route again"
 write_db $eco_build/${eco_name}_repaired_partial.odb
 set out [open $eco_build/${eco_name}_before.txt w]
 puts $out "# Figures of the base before the ECO, and the cells and nets it touched, from flow/eco.tcl"
-puts $out [list before {*}$before]
+puts $out [list before $before]
 puts $out [list touched $touched_cells $touched_nets]
 close $out
 

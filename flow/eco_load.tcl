@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco_load.tcl : database, limits and figures shared by the ECO stages
+# eco_load.tcl : database and limits shared by the ECO stages
 # ==========================================================================
 
 source flow/load.tcl
@@ -32,10 +32,4 @@ proc load_eco_database {database} {
     set_propagated_clock [all_clocks]
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     return [ord::get_db_block]
-}
-
-# Slew violations, setup WNS at ss, hold WNS at ss and ff, hold endpoints
-proc figures {} {
-    return [list [sta::max_slew_violation_count] [sta::worst_slack -scene ss -max] \
-        [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min] [sta::endpoint_violation_count min]]
 }

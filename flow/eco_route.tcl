@@ -19,7 +19,7 @@ set block [load_eco_database $eco_build/${eco_name}_repaired.odb]
 set in [open $eco_build/${eco_name}_before.txt]
 while {[gets $in line] >= 0} {
     switch -- [lindex $line 0] {
-        before  { set before [lrange $line 1 end] }
+        before  { set before [lindex $line 1] }
         touched { lassign [lrange $line 1 end] touched_cells touched_nets }
     }
 }
@@ -106,34 +106,40 @@ write_routed_views $block $eco_build
 # Report
 # ==========================================================================
 
-# Both corners, func mode. The touches are counted by eco_touch.tcl.
-set after [figures]
+# Each mode and corner in a session of its own, as sign-off times them. The
+# touches are counted by eco_touch.tcl.
+set after [read_timing $eco_build/final.odb $eco_build/final $eco_build/reports/${eco_name}_timing]
 set report $eco_build/reports/${eco_name}.rpt
 set out [open $report w]
-puts $out [format "%-22s %10s %10s" "" base eco]
-foreach label {"slew violations" "setup WNS ss (ns)" "hold WNS ss (ns)" "hold WNS ff (ns)" "hold endpoints"} \
-        old $before new $after {
-    set style [expr {[string match *WNS* $label] ? "%10.3f" : "%10d"}]
-    puts $out [format "%-22s $style $style" $label $old $new]
+puts $out [format "%-14s %10s %10s %10s %10s %8s %8s %8s %8s" "" "setup" "" "hold" "" "hold" "" "slew" ""]
+puts $out [format "%-14s %10s %10s %10s %10s %8s %8s %8s %8s" "mode, corner" base eco base eco base eco base eco]
+dict for {key figures} $after {
+    set old [dict get $before $key]
+    puts $out [format "%-14s %10.4f %10.4f %10.4f %10.4f %8d %8d %8d %8d" $key \
+        [dict get $old setup] [dict get $figures setup] [dict get $old hold] [dict get $figures hold] \
+        [dict get $old hold_endpoints] [dict get $figures hold_endpoints] [dict get $old slews] [dict get $figures slews]]
 }
-puts $out [format "%-22s %10s %10d" "repaired cells" "" $touched_cells]
-puts $out [format "%-22s %10s %10d" "DRC markers" "" $markers]
-puts $out [format "%-22s %10s %10d" "antenna nets" "" $antenna_nets]
+puts $out [format "%-22s %10d" "repaired cells" $touched_cells]
+puts $out [format "%-22s %10d" "DRC markers" $markers]
+puts $out [format "%-22s %10d" "antenna nets" $antenna_nets]
 close $out
 puts [exec cat $report]
 
-lassign $after slews setup hold_ss hold_ff
-if {$slews > 0} {
-    puts "MISS $eco_name: $slews transition violations at $::MAX_TRANSITION ns"
-}
-if {$setup < 0.0} {
-    puts [format "MISS $eco_name: setup WNS at ss %.3f ns" $setup]
-}
-if {min($hold_ss, $hold_ff) < 0.0} {
-    puts [format "MISS $eco_name: hold WNS %.3f ns at ss, %.3f ns at ff" $hold_ss $hold_ff]
+dict for {key figures} $after {
+    dict with figures {
+        if {$slews > 0} {
+            puts "MISS $eco_name: $key, $slews transition violations at $::MAX_TRANSITION ns"
+        }
+        if {$caps > 0} {
+            puts "MISS $eco_name: $key, $caps capacitance violations"
+        }
+        if {$setup < 0.0} {
+            puts [format "MISS $eco_name: %s, setup WNS %.3f ns" $key $setup]
+        }
+        if {$hold < 0.0} {
+            puts [format "MISS $eco_name: %s, hold WNS %.3f ns" $key $hold]
+        }
+    }
 }
 
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
-report_checks -scenes ss -path_delay min -group_path_count 5 -format end >> $report
-report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

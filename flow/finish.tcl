@@ -32,16 +32,17 @@ write_routed_views $block $build/finish
 # Report
 # ==========================================================================
 
+# Each mode and corner in a session of its own, as sign-off times them
+set figures [read_timing $build/finish/final.odb $build/finish/final $build/reports/finish_timing]
 set report $build/reports/finish.rpt
 file mkdir [file dirname $report]
 set out [open $report w]
-puts $out [format "setup WNS ss      %8.3f ns" [sta::worst_slack -scene ss -max]]
-puts $out [format "setup TNS ss      %8.1f ns" [sta::total_negative_slack -scene ss -max]]
-puts $out [format "hold WNS ff       %8.3f ns" [sta::worst_slack -scene ff -min]]
-puts $out [format "hold TNS ff       %8.3f ns" [sta::total_negative_slack -scene ff -min]]
+puts $out [format "%-14s %10s %10s %10s %8s" "mode, corner" "setup" "TNS" "hold" "slew"]
+dict for {key values} $figures {
+    puts $out [format "%-14s %10.4f %10.3f %10.4f %8d" $key [dict get $values setup] [dict get $values tns] \
+        [dict get $values hold] [dict get $values slews]]
+}
 close $out
 puts [exec cat $report]
 
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
-report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -96,6 +96,51 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
+# ==========================================================================
+# Timing reading
+# ==========================================================================
+
+# Times a routed database in each mode at ss and ff, one session each
+# (flow/timing_read.tcl), with its SPEF files prefix_ss.spef and
+# prefix_ff.spef. The sessions run side by side and write out_prefix_MODE_CORNER
+# .txt and .rpt. Returns a dict of figures by "MODE CORNER".
+proc read_timing {database prefix out_prefix} {
+    set threads [expr {max(1, $::env(THREADS) / 4)}]
+    set limits [expr {[info exists ::eco_limits] ? $::eco_limits : "base"}]
+    set channels {}
+    foreach mode {func shift} {
+        foreach corner {ss ff} {
+            set out ${out_prefix}_${mode}_$corner.txt
+            file delete $out
+            set command [list env READ_DATABASE=$database READ_SPEF=${prefix}_$corner.spef \
+                READ_MODE=$mode READ_CORNER=$corner READ_OUT=$out THREADS=$threads ECO_LIMITS=$limits \
+                openroad -exit -no_init -no_splash flow/timing_read.tcl >& ${out_prefix}_${mode}_$corner.log]
+            lappend channels [list $mode $corner $out [open |$command w]]
+        }
+    }
+    set figures [dict create]
+    set failed {}
+    foreach item $channels {
+        lassign $item mode corner out channel
+        if {[catch {close $channel}] || ![file exists $out]} {
+            lappend failed "$mode $corner"
+            continue
+        }
+        set in [open $out]
+        set line [gets $in]
+        close $in
+        if {[lrange $line 0 1] ne [list $mode $corner] || [llength $line] != 16} {
+            lappend failed "$mode $corner"
+            continue
+        }
+        dict set figures "$mode $corner" [lrange $line 2 end]
+    }
+    if {[llength $failed]} {
+        fail "timing read of $database failed for: [join $failed {, }] (see ${out_prefix}_*.log)"
+    }
+    return $figures
+}
+
 proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -78,11 +78,11 @@ proc clear_touched_wires {block record} {
     return [list $touched_cells [dict size $touched_nets]]
 }
 
-# The router writes some path ends as points with a zero extension, and
-# reads them back joined to the wrong point, as a non-orthogonal wire
-# (DRT-1010, which stops it). Before a route on a routed database, the nets
-# that hold such a point lose their wires and are routed again from their
-# guides. Returns their count.
+# The router writes some path ends as points with a zero extension. It
+# mostly reads them back as written, but it has also stopped on such a wire
+# as a non-orthogonal one (DRT-1010). After a second stop, every net that
+# holds such a point loses its wire and is routed again from its guides.
+# Returns their count.
 proc clear_unreadable_wires {block} {
     set decoder [odb::dbWireDecoder]
     set cleared 0
@@ -105,15 +105,12 @@ proc clear_unreadable_wires {block} {
     return $cleared
 }
 
-# Routes and returns the router's last count of violations. Nets named in a
-# DRT-1010 stop that clear_unreadable_wires missed lose their wires too,
-# and the route is run again.
+# Routes and returns the router's last count of violations. Every routed
+# net keeps its wire, and the router reads it back. A net that the router
+# stops on as a non-orthogonal wire (DRT-1010) loses its wire and is routed
+# again from its guides, and the route is run again.
 proc route_and_count {options} {
     set block [ord::get_db_block]
-    set cleared [clear_unreadable_wires $block]
-    if {$cleared} {
-        puts "detailed route: $cleared nets with unreadable wires are routed again"
-    }
 
     # Nets that keep their wires keep their guides too. The router leaves
     # them in place for its first three passes and then moves those at a
@@ -128,6 +125,7 @@ proc route_and_count {options} {
     if {$kept} {
         puts "detailed route: $kept routed nets keep their wires and guides"
     }
+    set stopped 0
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {tee -variable messages "detailed_route $options"} error]} break
         set nets {}
@@ -135,7 +133,7 @@ proc route_and_count {options} {
             lappend nets $name
         }
         set nets [lsort -unique $nets]
-        if {![llength $nets] || $attempt > 3} {
+        if {![llength $nets] || $attempt > 5} {
             fail "detailed route: $error"
         }
         foreach name $nets {
@@ -147,8 +145,15 @@ proc route_and_count {options} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        puts "detailed route: [llength $nets] more nets with unreadable wires are routed again"
+        incr stopped [llength $nets]
+        puts "detailed route: [llength $nets] nets with unreadable wires are routed again"
+        if {$attempt == 2} {
+            set cleared [clear_unreadable_wires $block]
+            incr stopped $cleared
+            puts "detailed route: $cleared more nets with zero-extension path ends are routed again"
+        }
     }
+    puts "detailed route: $stopped nets lost their wires after DRT-1010 stops"
     set counts [regexp -all -inline -line {Number of violations = (\d+)} $messages]
     if {![llength $counts]} {
         fail "detailed route gave no count of violations"

@@ -24,9 +24,12 @@ read_extracted $build/reports/route_repair_before
 
 set cells_before [cell_record $block]
 
+# Setup at ss only: with both corners in one session the generated AXI
+# clock takes the slow corner's source latency at ff too, so hold at ff is
+# read by the finish stage, one corner a session.
 proc figures {} {
     return [list [sta::worst_slack -scene ss -max] [sta::total_negative_slack -scene ss -max] \
-        [sta::worst_slack -scene ff -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 set before [figures]
 
@@ -183,7 +186,7 @@ lassign [repair_routed_antennas $block $antenna_rounds_routed $antenna_margin_ro
 # Timing after the route is the finish stage's, on its extraction.
 set out [open $build/reports/route_repair.rpt w]
 puts $out [format "%-22s %10s" "" before]
-foreach label {"setup WNS ss ns" "setup TNS ss ns" "hold WNS ff ns" "slew pins" "capacitance pins"} first $before {
+foreach label {"setup WNS ss ns" "setup TNS ss ns" "slew pins" "capacitance pins"} first $before {
     set style [expr {[string match "* ns" $label] ? "%10.3f" : "%10d"}]
     puts $out [format "%-22s $style" $label $first]
 }
