@@ -34,6 +34,26 @@ proc read_views {} {
     read_liberty -corner ff $build/kit/${sram_master}_ff.lib
 }
 
+# One corner alone, for a session that times that corner. With both loaded,
+# a generated clock takes the slow corner's source latency at the fast one.
+proc read_corner_views {corner} {
+    global platform cell_lib build sram_master
+    set libraries {
+        ss  sky130_fd_sc_hd__ss_100C_1v60.lib
+        ff  sky130_fd_sc_hd__ff_n40C_1v95.lib
+        tt  sky130_fd_sc_hd__tt_025C_1v80.lib
+    }
+    if {![dict exists $libraries $corner]} {
+        fail "corner: '$corner' is not one of [dict keys $libraries]"
+    }
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $build/kit/$sram_master.lef
+    define_corners $corner
+    read_liberty -corner $corner $cell_lib/[dict get $libraries $corner]
+    read_liberty -corner $corner $build/kit/${sram_master}_$corner.lib
+}
+
 # ==========================================================================
 # Constraints
 # ==========================================================================

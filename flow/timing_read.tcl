@@ -19,33 +19,20 @@ set spef     $::env(READ_SPEF)
 set mode     $::env(READ_MODE)
 set corner   $::env(READ_CORNER)
 set sdc      constraints/teds_demod_$mode.sdc
-set libraries {
-    ss  sky130_fd_sc_hd__ss_100C_1v60.lib
-    ff  sky130_fd_sc_hd__ff_n40C_1v95.lib
-}
 foreach file [list $database $spef $sdc] {
     if {![file exists $file]} {
         fail "timing read: no $file"
     }
-}
-if {![dict exists $libraries $corner]} {
-    fail "timing read: corner '$corner' is not one of [dict keys $libraries]"
 }
 
 # ==========================================================================
 # Views, wires and constraints
 # ==========================================================================
 
-# One corner a session: with both loaded, the generated AXI clock takes the
-# slow corner's source latency at the fast one too. The SPEF goes in before
-# the SDC, so that the port budgets take their reference registers from the
-# extracted clock arrivals, as the sign-off command's sessions do.
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $build/kit/$sram_master.lef
-define_corners $corner
-read_liberty -corner $corner $cell_lib/[dict get $libraries $corner]
-read_liberty -corner $corner $build/kit/${sram_master}_$corner.lib
+# The SPEF goes in before the SDC, so that the port budgets take their
+# reference registers from the extracted clock arrivals, as the sign-off
+# command's sessions do.
+read_corner_views $corner
 read_db $database
 read_spef -corner $corner $spef
 
@@ -83,4 +70,5 @@ set report [file rootname $::env(READ_OUT)].rpt
 report_checks -path_delay max -group_path_count 5 -format end > $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay min -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance >> $report
 puts [format "timing read: %s at %s, setup %.4f ns, hold %.4f ns" $mode $corner $setup $hold]

@@ -12,29 +12,14 @@ set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : ""}]
 set mode     [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
 set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set sdc      constraints/teds_demod_$mode.sdc
-set libraries {
-    ss  sky130_fd_sc_hd__ss_100C_1v60.lib
-    ff  sky130_fd_sc_hd__ff_n40C_1v95.lib
-    tt  sky130_fd_sc_hd__tt_025C_1v80.lib
-}
 if {$database eq "" || ![file exists $database]} {
     fail "database: '$database' not found"
 }
 if {![file exists $sdc]} {
     fail "mode: no constraints for '$mode'"
 }
-if {![dict exists $libraries $corner]} {
-    fail "corner: '$corner' is not one of [dict keys $libraries]"
-}
 
-# One corner a session: with both loaded, a generated clock takes the slow
-# corner's source latency at the fast one too.
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef $build/kit/$sram_master.lef
-define_corners $corner
-read_liberty -corner $corner $cell_lib/[dict get $libraries $corner]
-read_liberty -corner $corner $build/kit/${sram_master}_$corner.lib
+read_corner_views $corner
 read_db $database
 set block [ord::get_db_block]
 
