@@ -78,9 +78,10 @@ set markers [route_and_count $route_options]
 # Antennas
 # ==========================================================================
 
-# Two rounds of diodes, as in the route repair stage, because the route of
-# the touched nets leaves antenna nets of its own.
-set eco_antenna_rounds 2
+# Up to three rounds of diodes, because the route of the touched nets leaves
+# antenna nets of its own, and a net on an SRAM pin can need a diode more
+# than a round gives it. A round that places none ends the repair.
+set eco_antenna_rounds 3
 lassign [repair_routed_antennas $block $eco_antenna_rounds $antenna_margin_route $route_options \
     $eco_build/reports/${eco_name}_antenna.rpt $markers] antenna_before antenna_nets diodes_added markers
 
