@@ -10,70 +10,112 @@ teds_demod: Integration Datasheet
 ==============
 
 ``teds_demod`` is the slot demodulator of the TEDS base-station baseband ASIC.
-It is one flat sky130hd block of about 67,000 cells and nine 512x32 SRAMs on
-a die of 3,295.9 um by 2,090.1 um, clocked at 12.0 ns. Signals route on met1
+It is one flat sky130hd block of 66,659 cells after synthesis (run r14) and
+nine 512x32 SRAMs on a die of 3,295.9 um by 2,090.1 um, clocked at 12.0 ns. Signals route on met1
 to met4, and met5 carries the chip's power straps. Its function is given in
 the teds_demod Slot Demodulator Datasheet and its ports, registers and
 transfer rules in the teds_demod Interface Datasheet.
 
-Two revisions are delivered with the same outline and pins. The base revision
-goes to the engineering-sample shuttle and the ECO revision, which repairs
-hold and transition on the routed base, goes to production (section 9).
+Two revisions are delivered with the same outline and pins, and both are
+signed off. The base revision goes to the engineering-sample shuttle and the
+ECO revision, which repairs hold and transition on the routed base, goes to
+production (section 9). Their databases and views are described in
+section 8.
 
 2. Pins
 =======
 
 Each interface sits on the edge that faces its partner. Side pins are on
-met3. South pins may use met2 or met4, and in run r08 the pin placer put every
-south pin on met2. Pins are kept at least two routing tracks apart.
-Positions are in um along the edge from the south-west die corner. The core
-spans 12.42 um to 3,283.48 um in x and 19.04 um to 2,078.08 um in y.
+met3. South pins may use met2 or met4, and the pin placer put every south pin
+on met2. Pins are kept at least two routing tracks apart. Positions are pin
+centres in um along the edge from the south-west die corner, that is x on the
+south edge and y on the side edges. The core spans 12.42 um to 3,283.48 um in
+x and 19.04 um to 2,078.08 um in y.
 
-The spans that flow/pins.tcl allows on this outline, and the pin centres
-that run r08 placed within them, are given in the next table.
+flow/pins.tcl derives the span of each interface from the core and the SRAM
+rows. The spans on the outline of run r14 are given in the next table.
 
-.. table:: Pin placement
+.. table:: Pin spans
 
-   ======================================  =====  ==========  ===================  ===================
-   Pins                                    Edge   Layer       Allowed span um      Run r08 um
-   ======================================  =====  ==========  ===================  ===================
-   ``clk``, ``rst_n``, ``aclk_phase``      south  met2, met4  17.4 to 72.4         69.7 to 71.5
-   ``s_axi_*``, ``irq``                    south  met2, met4  82.4 to 1,103.7      82.6 to 1,102.9
-   ``scan_*``, ``test_mode``               west   met3        39.0 to 415.6        392.0 to 415.1
-   ``fe_*``                                west   met3        455.6 to 1,641.5     1,020.3 to 1,070.7
-   ``apri_*``                              east   met3        469.0 to 674.0       627.3 to 673.5
-   ``llr_*``                               east   met3        684.0 to 919.0       859.9 to 918.3
-   ======================================  =====  ==========  ===================  ===================
+   ======================================  =====  ==========  ===================
+   Pins                                    Edge   Layers      Allowed span um
+   ======================================  =====  ==========  ===================
+   ``clk``, ``rst_n``, ``aclk_phase``      south  met2, met4  17.42 to 72.42
+   ``s_axi_*``, ``irq``                    south  met2, met4  82.42 to 1,103.66
+   ``scan_*``, ``test_mode``               west   met3        39.04 to 415.58
+   ``fe_*``                                west   met3        455.58 to 1,641.54
+   ``apri_*``                              east   met3        469.04 to 674.04
+   ``llr_*``                               east   met3        684.04 to 919.04
+   ======================================  =====  ==========  ===================
 
 The AXI span ends 10 um short of the south SRAM row, and the decoder pins lie
 in the lower half of the logic band so that their registers stay near the
-clock trunk. The exact pin shapes are in the LEF view.
+clock trunk.
+
+The placed pins are read from the base revision's final database (run r14)
+by scripts/pin_table.tcl, which writes the tables below. The next table
+gives the pins of each side with the size of their shapes.
+
+.. include:: integration_pins.inc
+   :start-after: .. begin pins by side
+   :end-before: .. end pins by side
+
+The placer does not keep the bits of a bus in index order. A row of the next
+table therefore stands for a run of bits whose index steps by one at a
+constant pitch, and it names them in their order from the south or west end
+of the edge. For example, ``s_axi_araddr[0:1]`` has bit 0 at 82.57 um and
+bit 1 at 83.49 um. Every other pin has a row of its own. The next table lists
+every signal pin.
+
+.. include:: integration_pins.inc
+   :start-after: .. begin signal pins
+   :end-before: .. end signal pins
+
+The AXI inputs that the block does not read (``s_axi_araddr[0:1]``,
+``s_axi_awaddr[0:1]``, ``s_axi_wdata[21:31]`` and ``s_axi_wstrb[3]``) sit
+together at the west end of the AXI span. The ECO revision's final database
+(run r14f) gives the same tables. The exact pin shapes are in the LEF view.
 
 3. Supplies
 ===========
 
 The block has one supply pair. The cells' ``VPWR`` and ``VPB`` pins and the
 SRAMs' ``vccd1`` connect to ``VDD``, and ``VGND``, ``VNB`` and ``vssd1`` to
-``VSS``. The supply pins are the met5 straps, which span the core from
-12.4 um to 3,283.5 um in x (76 ``VDD`` and 77 ``VSS`` straps in run r08).
+``VSS``.
 
-The grid layers are listed in the next table.
+flow/pdn.tcl builds the grid from met1 rails along the cell rows, vertical
+met4 straps and horizontal met5 straps. The met1 rails reach the met4 straps
+through via stacks, and the met4 straps reach met5 through vias. The met4
+straps are kept sparse because they take tracks from the routing channels.
+Each SRAM has a grid of its own with a 2 um halo. The met5 straps pass over
+it and connect by met4 to met5 vias to the vertical met4 sides of its
+``vccd1`` and ``vssd1`` rings.
 
-.. table:: Power grid
+The met5 straps are the block's supply pins. They cross the core from west
+to east, and ``VSS`` and ``VDD`` alternate from the south core edge, with
+``VSS`` lowest. The next table gives each net's pin shapes and straps by
+layer, as scripts/pin_table.tcl reads them from the base revision's final
+database (run r14).
 
-   =====  ==========  ========  ========  =========  ========================================
-   Layer  Direction   Width um  Pitch um  Offset um  Use
-   =====  ==========  ========  ========  =========  ========================================
-   met1   horizontal  0.48      2.72      rows       cell rails
-   met4   vertical    1.60      54.28     13.57      straps, kept sparse for the routing channels
-   met5   horizontal  1.60      27.20     13.60      straps and supply pins, shared with the chip
-   =====  ==========  ========  ========  =========  ========================================
+.. include:: integration_pins.inc
+   :start-after: .. begin supply pins
+   :end-before: .. end supply pins
 
-The pitch is between straps of one net, and ``VDD`` and ``VSS`` alternate
-13.6 um apart on met5. Each SRAM has a grid of its own with a 2 um halo. The
-met5 straps pass over it and connect by met4 to met5 vias to the vertical
-met4 sides of its ``vccd1`` and ``vssd1`` rings. The chip's met5 straps
-continue the block's and must land on the met5 pins of the LEF view.
+A shape is one rectangle, and a line is one distinct centre across the
+direction of its layer. The pitch is between lines of one net. The met4 lines
+are cut into several shapes at the SRAMs, and a few of them stand off the
+pitch beside the macros (the count in brackets gives the spacings at the
+pitch). The met2 and met3 pads of the via stacks are left out of the table.
+Every met5 strap is also a pin shape. In run r14, 61 of the ``VSS`` straps
+end at 3,283.59 um and the others at 3,283.48 um. The ECO revision's final
+database (run r14f) gives the same table.
+
+The chip's met5 straps continue the block's at the same pitch and must land
+on the met5 pins of the LEF view. The pins end 12.42 um inside the west die
+edge and 12.31 um or 12.42 um inside the east edge, and the LEF view
+obstructs met5 over the whole outline, these gaps included. The block has no
+met5 shape other than its straps, so a chip strap carried across a gap to
+its pin meets only the obstruction of the abstract.
 
 4. Clocks
 =========
@@ -189,17 +231,112 @@ above.
 7. Power
 ========
 
-Static IR drop is judged against 3% per rail with each SRAM counted at 4 mW.
-The figure is the allowance set by the Slot Demodulator Datasheet, section
-9.5, and held in the sign-off limits (signoff/teds_demod.limits.toml). It is
-not computed from the macro's own view. No IR-drop figure exists yet.
+Static IR drop is judged against 3% per rail (Slot Demodulator Datasheet,
+section 9.5). The sign-off command solves each rail of the final database at
+1.80 V with ideal supplies over the rail's met5 pin shapes. The power comes
+from the switching activity of the testbench's workload run at tt, and each
+SRAM is counted at its Liberty power plus the 4 mW that the specification
+sets for it (6.3 mW to 8.6 mW an SRAM). Because the SRAM's own view is
+typical only, the power and the drop are estimates. The drop covers the
+block's grid up to its met5 pins. The drop along the chip's met5 straps adds
+to it.
+
+The worst drop of each rail in run r16's sign-off of both revisions is given
+in the next table, against 1.80 V.
+
+.. table:: Static IR drop, run r16
+
+   ========  ====  ========  =======  ======  =========================================================
+   Revision  Rail  Power mW  Drop mV  Drop %  Worst point (um)
+   ========  ====  ========  =======  ======  =========================================================
+   Base      VDD   118.34    0.798    0.044   ``clock_trunk_1`` (954.04, 636.48)
+   Base      VSS   118.34    0.750    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
+   ECO       VDD   118.68    0.795    0.044   ``clock_trunk_1`` (954.04, 636.48)
+   ECO       VSS   118.68    0.750    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
+   ========  ====  ========  =======  ======  =========================================================
 
 The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). The flow reads a
 copy of it at both corners with a 10% derate, so every figure that rests on
 it is an estimate. This includes the SRAM read paths in both Liberty views.
 
-8. Hand-off Views
-=================
+8. Databases and Views
+======================
+
+8.1 Final Databases
+-------------------
+
+The base revision's final database was made by run r14 and the ECO
+revision's by run r14f. Run r16, ``make signoff`` on a clean clone of commit
+e86035d, rebuilt both byte for byte, signed both off (SIGNOFF PASS for
+``teds_demod`` and ``teds_demod_eco``) and wrote the views of both. The
+databases are listed in the next table.
+
+.. table:: Final databases
+
+   ========  ===============  =========  ===================================  ===================
+   Revision  Folder           Made by    Last stage                           sha256, first 16
+   ========  ===============  =========  ===================================  ===================
+   Base      build/flow/      run r14    closing ECO, route (``make final``)  6ca6bc8ec60a0abf
+   ECO       build/eco/       run r14f   ECO round 2, route (``make eco``)    ad3052b755732d92
+   ========  ===============  =========  ===================================  ===================
+
+Each last stage is flow/eco_route.tcl, which routes the nets that its repair
+stage touched, places fill and writes the files in the next table beside the
+database.
+
+.. table:: Files of a final database
+
+   =================  =====================================================  ==================================
+   File               Content                                                Written by
+   =================  =====================================================  ==================================
+   ``final.odb``      routed database with fill                              flow/eco_route.tcl
+   ``final.def``      the same in DEF                                        flow/eco_route.tcl
+   ``final.v``        netlist without the cells that have no signal pin      flow/eco_route.tcl
+                      (taps, fill and decaps)
+   ``final_ss.spef``  parasitics extracted with the kit's maximum RC rules   flow/eco_route.tcl
+   ``final_ff.spef``  parasitics extracted with the kit's minimum RC rules   flow/eco_route.tcl
+   ``final.gds``      layout streamed from ``final.def`` with the kit's      scripts/layout_gds.py
+                      cell and SRAM layouts                                  (``make gds``, ``make eco-gds``)
+   =================  =====================================================  ==================================
+
+The finish stage writes the same set, without GDS, to build/flow/finish/ for
+the closing ECO, and ECO round 1 writes its own to build/eco/first/ for
+round 2. These are intermediate files and not views. Every file in this
+section is a build product under build/, which is not committed. make
+rebuilds them from the checkout and runs a stage again only when the content
+of its inputs changes.
+
+8.2 Parasitics
+--------------
+
+Each SPEF is extracted by OpenRCX from the routed database with the rules
+of its own corner, as flow/settings_route.tcl lists them:
+rules.openrcx.sky130A.max.calibre for ss and rules.openrcx.sky130A.min.calibre
+for ff, both from the kit's libs.tech/openlane folder. The procedure
+``read_extracted`` (flow/route_procs.tcl) defines one process corner, runs
+``extract_parasitics`` once per corner with that corner's rules file, writes
+the SPEF and reads both files back for the stage's own timing. Nets that
+share a name with an instance are renamed first (suffix ``_net``), because a
+SPEF net named as a cell is not found when it is read back. The files hold
+wire parasitics only (``PIN_CAP NONE``) in pF and ohm.
+
+The sign-off command extracts each database again with the same two rules
+files, and with the kit's nominal rules at tt. Its totals of wire capacitance
+in run r16 are given in the next table. The ``*D_NET`` totals of each
+revision's two SPEF files, summed outside the flow, agree with them to
+0.01 pF. No SPEF view is delivered at tt.
+
+.. table:: Wire capacitance, run r16 sign-off
+
+   ========  ======  ==============  ==============  ==============
+   Revision  Nets    ss, maximum pF  ff, minimum pF  tt, nominal pF
+   ========  ======  ==============  ==============  ==============
+   Base      69,751  549.36          451.89          510.17
+   ECO       69,838  551.06          453.28          511.67
+   ========  ======  ==============  ==============  ==============
+
+8.3 Views
+---------
 
 ``make views`` writes the base revision's views into build/flow/views/ and
 ``make eco-views`` writes the ECO revision's into build/eco/views/. Both run
@@ -211,31 +348,34 @@ single views are ``view-gds``, ``view-lef``, ``view-lib``, ``view-netlist``,
 
 .. table:: Views
 
-   ===========================  =============================================  ========================================
+   ===========================  =============================================  =========================================
    File                         View                                           Written by
-   ===========================  =============================================  ========================================
-   ``teds_demod.gds``           layout with the kit's cell layouts             ``gds`` or ``eco-gds``, copied
+   ===========================  =============================================  =========================================
+   ``teds_demod.gds``           layout with the kit's cell and SRAM layouts    ``view-gds``, copy of ``final.gds``
    ``teds_demod.lef``           abstract, obstructions on the used layers      ``write_abstract_lef``
    ``teds_demod_ss.lib``        timing model at ss, 1.60 V, 100 C, func mode   ``write_timing_model``, own session
    ``teds_demod_ff.lib``        timing model at ff, 1.95 V, -40 C, func mode   ``write_timing_model``, own session
-   ``teds_demod.v``             netlist without physical-only cells            final or ECO stage, copied
-   ``teds_demod_ss.spef``       extracted parasitics for ss                    final or ECO stage, copied
-   ``teds_demod_ff.spef``       extracted parasitics for ff                    final or ECO stage, copied
+   ``teds_demod.v``             netlist without physical-only cells            ``view-netlist``, copy of ``final.v``
+   ``teds_demod_ss.spef``       parasitics with the maximum RC rules           ``view-spef``, copy of ``final_ss.spef``
+   ``teds_demod_ff.spef``       parasitics with the minimum RC rules           ``view-spef``, copy of ``final_ff.spef``
    ``teds_demod_func.sdc``      constraints of func mode                       ``write_sdc``, own session
    ``teds_demod_shift.sdc``     constraints of shift mode                      ``write_sdc``, own session
-   ===========================  =============================================  ========================================
+   ===========================  =============================================  =========================================
 
 Each Liberty corner is written in an OpenROAD session that loads only that
 corner. With both loaded, the fast model would take the slow corner's
-clock-to-output and hide hold misses at the top level. The models hold the
-block's clock insertion delay in their arcs. They are written from the func
-SDC view less its driving cell on ``clk``, with an ideal edge at the clock
-port, because the driving cell would otherwise be counted into every arc.
-There is no model of shift mode, which is timed with the netlist, the SPEF
-and the SDC.
+clock-to-output and hide hold misses at the top level. Each model reads the
+SPEF of its corner and holds the block's clock insertion delay in its arcs.
+The models are written from the func SDC view less its driving cell on
+``clk``, with an ideal edge at the clock port, because the driving cell would
+otherwise be counted into every arc. There is no model of shift mode, which
+is timed with the netlist, the SPEF and the SDC.
 
-The platform has one set of extraction rules, so both SPEF files hold the same
-parasitics. They are named by corner to pair with the Liberty views.
+The LEF view holds every port of the database with its shapes. It
+obstructs nwell, pwell, li1 and met1 to met5 over the full width and from
+the south edge up to y = 2,079.965 um, which leaves a strip 10.1 um high
+along the north edge without obstruction. The flow places no metal fill, so
+the GDS holds none, and the sign-off DRC did not check density.
 
 Each SDC view is written by OpenSTA's ``write_sdc`` after the clock tree, from
 a session that read the mode's SDC with both corners loaded, as the flow's
@@ -247,12 +387,10 @@ the integrator's SRAM views.
 Both targets end with a check that every file exists and is not empty, and
 that neither SDC holds a ``$`` or a ``source``, ``if`` or ``info exists``
 command outside brace-quoted object names. ``make check-views`` runs the check
-alone.
-
-No routed database of either revision exists yet, so no view has been
-delivered. The targets were tried on copies of run r08's databases after the
-clock tree and after global routing, with parasitics estimated from
-placement.
+alone. In run r16, ``make views`` and ``make eco-views`` each wrote the nine
+views of their revision and passed the check. The GDS, netlist and SPEF views
+are byte for byte the final files of their revision, and the LEF views of
+the two revisions are identical.
 
 9. Revisions
 ============
@@ -262,26 +400,26 @@ shows.
 
 .. table:: Revisions
 
-   ========  ==========================  ================  ===========  ==========  ============================
-   Revision  Use                         Views             Hold         Max         Sign-off configuration
-                                                           uncertainty  transition
-   ========  ==========================  ================  ===========  ==========  ============================
-   Base      engineering-sample shuttle  build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
-   ECO       production                  build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
-   ========  ==========================  ================  ===========  ==========  ============================
+   ========  ==========================  ========  ================  ===========  ==========  ============================
+   Revision  Use                         Database  Views             Hold         Max         Sign-off configuration
+                                                                     uncertainty  transition
+   ========  ==========================  ========  ================  ===========  ==========  ============================
+   Base      engineering-sample shuttle  run r14   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
+   ECO       production                  run r14f  build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
+   ========  ==========================  ========  ================  ===========  ==========  ============================
 
 The ECO revision is made on the base's routed database in two stages:
 flow/eco.tcl repairs transition and hold and writes the repaired database
 with the touched nets unrouted, and flow/eco_route.tcl routes those nets
 with every other wire kept, then places fill and writes the views. The
 ECO revision runs the two stages twice, the second round on the first
-round's extracted wires. The base's final views come from the same two stages run with the base's own
-limits on the finished base (its closing ECO). The ECO revision's
-netlist, placement and clock-tree structure are frozen. Clock buffers may be
-resized, and at most 2% of the instances may be added, resized or moved a
-few sites (``make eco-touch`` lists them). Ports, pins and outline are kept,
-so both revisions have the same LEF footprint and pin positions, and the
-chip can take either. The logic is unchanged, and the ECO sign-off
-configuration checks it for equivalence against the base's synthesized
-netlist. The ECO's SDC and Liberty views are written with its own hold
-uncertainty and transition cap.
+round's extracted wires. The base's final views come from the same two
+stages run with the base's own limits on the finished base (its closing
+ECO). The ECO revision's netlist, placement and clock-tree structure are
+frozen. Clock buffers may be resized, and at most 2% of the instances may be
+added, resized or moved a few sites (``make eco-touch`` lists them). Ports,
+pins and outline are kept. The pin tables of sections 2 and 3 come out the
+same from both final databases, so the chip can take either revision. The
+logic is unchanged, and the ECO sign-off configuration checks it for
+equivalence against the base's synthesized netlist. The ECO's SDC and
+Liberty views are written with its own hold uncertainty and transition cap.

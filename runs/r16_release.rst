@@ -211,3 +211,8 @@ further.
   about 1,100 nets with unreadable wires routed again by each route on a
   routed database (1,060 to 1,113 in r16); 14 of 13,214 rtl compare points
   on random cycles; mutant survivors 9 and 10.
+- Mutant survivors 9 and 10 (the pipeline clock gate's test enable
+  inverted, its enable stuck on) hold the gate open. That changes power and
+  no port value, so the bench cannot catch them. The idle clock-gate check
+  fails on both faults planted in the RTL (``make clock-gate-bad``), as it
+  did in r16 (section 4).

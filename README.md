@@ -9,120 +9,105 @@ level of about 66,000 cells at `CHEST_WIDTH` 10 and nine 512x32 SRAMs.
 
 ![Routed layout of run r14, cells coloured by unit](runs/layout_routed.png)
 
+## Targets and results
+
+The table gives each target against the measured result of both revisions,
+the base `teds_demod` and the ECO revision `teds_demod_eco`. Rows marked r16
+are read from the sign-off reports of run r16, or from its own checks where
+the row says so. Run r16 is `make signoff` at commit e86035d, which rebuilt
+the signed databases of runs r14 (base) and r14f (ECO) byte for byte. Timing
+covers the func and shift modes at ss, tt and ff. A port row gives the worst
+setup and hold slack of the interface's port paths, with the budget as input
+or output delay, over both modes and every corner, as the timer lists the
+worst path to each endpoint. Power and IR drop are estimates, because the
+SRAM's power comes only from its Liberty view and the 4 mW per macro of the
+specification.
+
+| Target | Limit | Base `teds_demod` | ECO `teds_demod_eco` | Run |
+|---|---|---|---|---|
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | 3,583 cycles | bench `workload` (r14 and r16, sign-off bench) |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | 10 cycles | bench `workload` (r14 and r16, sign-off bench) |
+| Cells (scan netlist) | about 66,000 planned after the first synthesis (record r01), 72,000 ceiling | 66,659 | 66,659 (the same synthesized netlist) | r16 |
+| Starting utilization | 45% (all instances over the core) | 45.00% | 45.00% (outline frozen) | r12, floorplan check |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | 6.889 mm2, 1.58 | r16, sign-off goals |
+| Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | not read | r12 |
+| Detailed route | no violation | 0 violations, 0 shorts, 0 of 70,053 nets open | 0 violations, 0 shorts, 0 of 70,140 nets open | r16 |
+| Setup at ss after global route | within about 0.6 ns | -0.172 ns | not applicable (ECO on the routed base) | r12 |
+| Setup WNS at ss | 0 ns | +0.097 ns | +0.062 ns | r16 |
+| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.036 ns | +0.015 ns | r16 |
+| Port budget `fe_` | 4.8 ns | setup +2.899 ns, hold +0.170 ns | setup +2.881 ns, hold +0.148 ns | r16 |
+| Port budget `llr_` | 4.2 ns | setup +1.603 ns, hold +0.332 ns | setup +1.506 ns, hold +0.326 ns | r16 |
+| Port budget `apri_` | 4.2 ns | setup +1.804 ns, hold +0.073 ns | setup +1.665 ns, hold +0.054 ns | r16 |
+| Port budget `s_axi_` | 12.0 ns (against `aclk` in func) | setup +9.495 ns, hold +0.075 ns | setup +9.492 ns, hold +0.058 ns | r16 |
+| Port budget `irq` | 12.0 ns (against `aclk` in func) | setup +10.459 ns, hold +0.280 ns | setup +10.459 ns, hold +0.260 ns | r16 |
+| Port budget `aclk_phase` | 6.0 ns | setup +4.050 ns, hold +0.182 ns | setup +4.055 ns, hold +0.161 ns | r16 |
+| Port budget `scan_` | 20.0 ns in shift, 6.0 ns in func | setup +1.511 ns, hold +0.133 ns (both in func) | setup +1.505 ns, hold +0.111 ns (both in func) | r16 |
+| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over; worst u_grid_ram3 web0, 1.48 ns at ss | 0 pins over; worst u_anchor_ram addr0[1], 0.97 ns at ss | r16 (sign-off); worst pin from flow/timing_read.tcl on the same databases |
+| Capacitance | Liberty | 0 pins over, least margin at u_grid_ram3 dout0[4] (22.2 of 27.56 fF) | 0 pins over, least margin at u_apri_ram2 dout0[2] (21.7 of 27.56 fF) | r16 |
+| Antenna | no violation | 0 nets | 0 nets | r16 |
+| Static IR drop (estimate) | 3% per rail | VDD 0.044% (0.798 mV), VSS 0.042% (0.750 mV) | VDD 0.044% (0.795 mV), VSS 0.042% (0.750 mV) | r16 |
+| DRC | no marker | 0 markers from 236 KLayout rules (SRAM interiors and density not checked) | 0 markers from 236 KLayout rules (the same exclusions) | r16 |
+| LVS | match | pass (439,670 instances, 70,882 nets and 240 ports compared, 0 opens, 0 shorts) | pass (439,752 instances, 70,969 nets and 240 ports compared, 0 opens, 0 shorts) | r16 |
+| Power at the workload, func at tt (estimate) | none set | 118.34 mW (SRAMs 61.53, combinational 26.45, sequential 17.61, clock 12.75) | 118.68 mW (SRAMs 61.53, combinational 26.86, sequential 17.54, clock 12.76) | r16 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.455 ns, 0.573 ns (own check) | 3.452 ns, 0.569 ns (own check) | r16 |
+| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 141.4 ps, 213 ps at ss (own check 141 ps, 263 ps) | 144.1 ps, 212 ps at ss (own check 144 ps, 260 ps) | r16 |
+| Hold buffers | under 8% of cell area | 0.44% | 0.43% | r16, own check |
+| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | 8 chains of 517 to 518 flops | r16, own check |
+| Coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% (same RTL) | 16b3ab1 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (same RTL) | 16b3ab1 |
+| Instances touched by the ECO | at most 2% | not applicable | 1,089 of 73,116 base cells, 1.49% (the sign-off goal reads 1.77%) | r16, own check and sign-off goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | SIGNOFF PASS, 31 checks pass | r16 |
+| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, r14's database byte for byte | SIGNOFF PASS, every own check passes, r14f's database byte for byte | r15 (f44f20d) and r16 (e86035d) |
+
+## Status
+
+**Release 1.0** is commit e86035d. Later commits on main add run records and
+documents, and rename the pass line of `make clock-gate-bad`. Both revisions
+are **signed off**. `make signoff` built them to GDS from a clean checkout,
+and the sign-off command gave SIGNOFF PASS for `teds_demod` and
+`teds_demod_eco` with every own check passing (runs r15 and r16, record
+r16, excerpts runs/r16_signoff.txt and runs/r16_eco_signoff.txt). RTL is
+frozen at commit 45713c4. Its one change since, which puts the grid RAM
+capture registers on the free clock (commit 9b775c4), answers Design Review
+finding R11.
+
+Closed in release 1.0:
+- the base revision (run r14, record r14) and the ECO revision (run r14f,
+  record r15), both signed off
+- the ECO within its touch budget, with the touched instances listed in
+  runs/r14f_eco_touch.txt
+- the views of both revisions and the Integration Datasheet
+- the report excerpts in runs/
+- `make signoff` from a clean checkout
+
+Open in release 1.0, each with its figure in signoff/pending or in the record
+named:
+- Global route leaves 37 units of overflow at the macros' data-pin edges,
+  which the detailed router clears (signoff/pending).
+- The clean build ran as two runs, r15 and r16, in one build folder. No
+  single uninterrupted run from an empty folder has been made; from r15's
+  and r16's times it would take about 6 h 10 min.
+- The rtl check rests 14 of 13,214 compare points on random cycles (record
+  r16, section 7).
+- Mutant survivors 9 and 10 hold the pipeline clock gate open, a power fault
+  only, and escape the bench. The clock-gate check fails on both
+  (`make clock-gate-bad`, record r16, section 7).
+- The base's worst transition is 1.48 ns at u_grid_ram3 web0 at ss,
+  against its 1.5 ns limit (flow/timing_read.tcl on the signed base).
+- The ECO stages' hold repair loads both corners in one session, in which
+  the generated AXI clock takes the slow corner's source latency at ff.
+  Since release 1.0 the stages read their figures one mode and corner a
+  session (record r17, section 2).
+
+Every miss is in signoff/pending with its figure and cause, and every run is
+in the Run Table of runs/.
+
+## Documents
+
 The doc/ folder holds the Slot Demodulator Datasheet (the specification), the
 Interface Datasheet (ports, registers and transfer rules), the Integration
 Datasheet (pins, supplies, clock entry, views and revisions), the Design
 Review and the Anchor Refinement Study.
-
-## Status
-
-**Release 1.0** is commit e86035d (the commits after it add the records
-of run r16 and rename the pass line of `make clock-gate-bad`). `make
-signoff` built both revisions to GDS from a clean checkout and signed both
-off (runs r15 and r16, record runs/r16_release.rst). Run r15 was `make signoff` on a clean clone of
-commit f44f20d with an empty build folder, which built the base to GDS,
-signed it off and was stopped in the ECO revision's first round. Run r16
-was `make signoff THREADS=8 SIDE_THREADS=7` on a clean clone of commit
-e86035d in the same build folder. The stamps are by content, so it reran
-every stage whose inputs had changed since f44f20d (the closing ECO and
-after) and every sign-off step. Both revisions came out byte for byte as
-r14 and r14f (the GDS files differ only in their date records). The
-sign-off command gave SIGNOFF PASS for `teds_demod` and for
-`teds_demod_eco`, and each record check passed against runs/signoff.csv
-(excerpts runs/r16_signoff.txt and runs/r16_eco_signoff.txt). Every own
-check passed and each failed on its bad input, and the views of both
-revisions were written. From the clean clone to the end, r16 took
-3 h 05 min at 8 and 7 threads (18:32 to 21:36).
-
-Closed in release 1.0: the base revision and the ECO revision, both
-signed off; the ECO within its touch budget (1.49% of the base's cells);
-the views of both revisions and the Integration Datasheet; the report
-excerpts in runs/; `make signoff` from a clean checkout.
-
-Open in release 1.0, each a listed miss with its figure in signoff/pending
-or in record r16, section 7:
-- Global route leaves 37 units of overflow at the macros' data-pin edges,
-  which the detailed router clears.
-- The clean build ran as two runs, r15 and r16, in one build folder. No
-  single uninterrupted run from an empty folder has been made; from r15's
-  and r16's times it would take about 6 h 10 min.
-- The rtl check rests 14 of 13,214 compare points on random cycles.
-  Mutant survivors 9 and 10 (the pipeline clock gate held open, a power
-  fault only) escape the bench; the project's clock-gate check fails on
-  the same two faults planted in the RTL (`make clock-gate-bad`).
-- The base's load_slew15654/X reads 1.493 ns, against its 1.5 ns limit.
-- The ECO stages' own hold reading loads both corners in one session
-  (s_axi_rdata[29] SCD -0.605 ns). Sign-off times one corner per session,
-  and hold passes there.
-
-The base revision is **signed off**: run r14 ends SIGNOFF PASS for
-`teds_demod` (29 checks pass; record runs/r14_closing_eco.rst, excerpt
-runs/r14_signoff.txt, figures in runs/signoff.csv). RTL is frozen at
-commit 45713c4; its one change since, putting the grid RAM capture
-registers on the free clock, has the reason of review finding R11 (commit
-9b775c4).
-
-Run r14 takes r13's route repair database (the revised outline, 45%
-starting utilization over every instance, die 3,295.9 by 2,090.1 um, the
-soft blockage north of the centre pair, the route repair's route of every
-net) through the finish stage and the new closing ECO: the ECO revision's
-two stages run with the base's own limits, which repaired r13's last misses
-on the routed database (setup -0.059 ns, 3 SRAM data-out pins over their
-capacitance, 2 antenna nets) by touching 33 cells and routing their 66
-nets again. Each SRAM output over 80% of its 27.56 fF gets a buffer at the
-pin, since a route round the neighbouring pins' wires had laid 250 um of
-wire on the anchor RAM's dout1[0]. The sign-off run in both modes at ss, ff
-and tt gives setup +0.097 ns, hold +0.036 ns, no pin over a slew or
-capacitance limit, no antenna net, and DRC, LVS, IR drop, function,
-equivalence and rtl on the final netlist pass. The own checks on r14 pass.
-
-The ECO revision is **signed off**: run r14f ends SIGNOFF PASS for
-`teds_demod_eco` (30 checks pass; record runs/r15_clean_build.rst,
-excerpt runs/r14f_eco_signoff.txt, touched instances in
-runs/r14f_eco_touch.txt, figures in runs/signoff.csv). It is built on
-r14's routed database in two ECO rounds: the first repairs at a 20% margin
-on the repair's estimate, with the SRAM outputs over 80% of their
-capacitance buffered at the pin, and a buf_8 at the pin of each net over
-the repair target whose driver is the largest of its family (9 nets); the
-second repairs at 5% on the first round's extracted wires (14 cells). Each
-routes only its touched nets. Sign-off gives no pin over the 1.0 ns
-transition cap, setup +0.062 ns and hold +0.015 ns with 60 ps of hold
-uncertainty in both modes at every corner, antenna, clocks, frozen design,
-DRC and LVS pass; the touch check counts 1,089 of 73,116 base cells
-(1.49%, limit 2%). Run r14e, the same ECO without the largest-driver
-buffers, had left 2 pins at 1.006 ns (record r14, section 6).
-
-Every miss is in signoff/pending with its figure and cause, and every run
-in the Run Table of runs/.
-
-The table gives each target against the measured result. Runs r14 (base)
-and r14f (ECO) made the signed databases; run r16, `make signoff` at
-commit e86035d, rebuilt both byte for byte and its sign-off runs gave the
-same figures.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | bench `workload` (r14 and r16, sign-off bench) |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | bench `workload` (r14 and r16, sign-off bench) |
-| Cells (scan netlist) | about 36,000 planned, 72,000 ceiling | 66,659 | r14, r16 |
-| Starting utilization | 45% (all instances over the core) | 45.00% | r12, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | r14, r16, sign-off goals |
-| Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | r12 |
-| Detailed route | no violation | 0 after 13 passes (r12); route repair 0 after 14 passes (r13); closing ECO 0 after 7 passes and two antenna rounds (r14) | r12, r13, r14 |
-| Setup WNS at ss, signed off | 0 ns | +0.097 ns | r14, r16 |
-| Setup at ss after global route | within about 0.6 ns | -0.172 ns | r12 |
-| Hold, every mode and corner | 0 ns | +0.036 ns | r14, r16 |
-| Slew and capacitance | Liberty and 1.5 ns | no pin over | r14, r16 |
-| Antenna | no violation | 0 nets | r14, r16 |
-| DRC, LVS, IR drop | clean, clean, 3% per rail | pass, pass, pass | r14, r16 |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.455 ns, 0.573 ns (own check) | r14, r16 |
-| Clock-pin slew at tt, port registers about mean | 150 ps, 500 ps | 141.4 ps (sign-off; own check 141 ps), 263 ps at ss | r14, r16 |
-| Hold buffers | under 8% of cell area | 0.44% | r14, r16 |
-| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | r14, r16 |
-| Coverage, lines and branches | 90% | 100%, 99.7% | 16b3ab1 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 16b3ab1 |
-| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | both SIGNOFF PASS, every own check passes, the databases of r14 and r14f byte for byte | r15 (f44f20d) and r16 (e86035d) |
-| ECO revision | SIGNOFF PASS, touches at most 2% | SIGNOFF PASS (r16: 31 pass, the record check among them): no pin over 1.0 ns, setup +0.062 ns, hold +0.015 ns at 60 ps, DRC and LVS pass; 1.49% touched (goal reads 1.77%) | r14f, r16 |
 
 ## Building and testing
 
@@ -160,11 +145,11 @@ stand-alone SDC per mode) under build/flow/views/. The route repair
 stage (`make -C flow route-repair`) sits between the detailed route and
 the finish stage, and the shift-mode hold stage between the global and the
 detailed route (record r12). The finish stage writes fill and its views to
-build/flow/finish/; the closing ECO then fixes the base's last violations
-on that routed database with the ECO revision's two stages run at the
-base's own limits (`make -C flow close`, then `final`: repair, the touched
-nets routed again, fill and the final views; record r14). Global route passes up to 60 units
-of overflow at macro pin edges as a listed miss and stops above that,
+build/flow/finish/. The closing ECO then repairs the base on that routed
+database with the ECO revision's two stages at the base's own limits
+(`make -C flow close`, then `final`, which route the touched nets again and
+write fill and the final views, record r14). Global route passes up to 60
+units of overflow at macro pin edges as a listed miss and stops above that,
 unless `ALLOW_OVERFLOW=1` is given.
 
 The ECO revision (60 ps hold uncertainty, 1.0 ns transition) is built from
