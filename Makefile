@@ -285,9 +285,11 @@ eco-views:
 # and each make reads the content stamps through files of its own
 # (flow/Makefile). A base that does not reach GDS stops the target; an ECO
 # that does not reach GDS leaves its sign-off and checks to run one after
-# another, as each would build it again. On 15 cores: THREADS=8
-# SIDE_THREADS=7.
+# another, as each would build it again. The base's stages up to GDS, which
+# run alone, take GDS_THREADS. On 15 cores: THREADS=8 SIDE_THREADS=7
+# GDS_THREADS=15.
 SIDE_THREADS ?= $(THREADS)
+GDS_THREADS  ?= $(THREADS)
 SIDE_LOGS    := build/logs
 own-checks: final
 	@status=0; \
@@ -326,7 +328,7 @@ signoff-report: gds
 
 signoff:
 	@mkdir -p $(SIDE_LOGS); \
-	$(MAKE) --no-print-directory gds THREADS=$(THREADS) || \
+	$(MAKE) --no-print-directory gds THREADS=$(GDS_THREADS) || \
 	  { echo "FAIL signoff: the base revision did not reach GDS; no sign-off step was run"; exit 1; }; \
 	status=0; \
 	( status=0; \
