@@ -61,15 +61,35 @@ specification.
 
 ## Status
 
-**Release 1.0** is commit e86035d. Later commits on main add run records and
-documents, and rename the pass line of `make clock-gate-bad`. Both revisions
-are **signed off**. `make signoff` built them to GDS from a clean checkout,
-and the sign-off command gave SIGNOFF PASS for `teds_demod` and
-`teds_demod_eco` with every own check passing (runs r15 and r16, record
-r16, excerpts runs/r16_signoff.txt and runs/r16_eco_signoff.txt). RTL is
-frozen at commit 45713c4. Its one change since, which puts the grid RAM
-capture registers on the free clock (commit 9b775c4), answers Design Review
-finding R11.
+**Release 1.0** is commit e86035d, and both revisions are **signed off**.
+`make signoff` built them to GDS from a clean checkout, and the sign-off
+command gave SIGNOFF PASS for `teds_demod` and `teds_demod_eco` with every
+own check passing (runs r15 and r16, record r16, excerpts
+runs/r16_signoff.txt and runs/r16_eco_signoff.txt, report excerpts
+runs/r16_base_reports.txt and runs/r16_eco_reports.txt). The target table
+gives its figures. RTL is frozen at commit 45713c4. Its one change since,
+which puts the grid RAM capture registers on the free clock (commit
+9b775c4), answers Design Review finding R11.
+
+**Release 1.1** is not made yet. Main holds its changes (record r17):
+- the stages' timing read, one mode and corner a session, which gives the
+  sign-off command's setup and hold slack in every mode and corner of the
+  signed databases (section 2)
+- routed wires kept through every incremental route, with no DRT-1010 stop
+  in any route since (section 3), and up to three antenna rounds in the
+  ECO route
+- `make signoff` with the release bars (`RELEASE_FLAGS`, default
+  `--release`) and `GDS_THREADS` for the stages up to the base's GDS
+- the Integration Datasheet, the report excerpts and this README on the
+  signed databases, and flow comments without run history
+
+Run r17, `make signoff` of commit 9cb42f3 from a clean checkout and an empty
+build folder with `RELEASE_FLAGS=--record`, reached the base's GDS after
+3 h 45 min. Its closing ECO read setup +0.101 ns and hold +0.035 ns, as the
+sign-off's reports of the same database do, and every one of its routes kept
+the untouched wires. The session's stop ended it during the base's sign-off
+and the ECO revision's first round (record r17). Release 1.1 needs one such
+run to end, then `signoff run --release` on both revisions.
 
 Closed in release 1.0:
 - the base revision (run r14, record r14) and the ECO revision (run r14f,
@@ -78,15 +98,12 @@ Closed in release 1.0:
   runs/r14f_eco_touch.txt
 - the views of both revisions and the Integration Datasheet
 - the report excerpts in runs/
-- `make signoff` from a clean checkout
 
-Open in release 1.0, each with its figure in signoff/pending or in the record
-named:
+Open, each with its figure in signoff/pending or in the record named:
+- No single uninterrupted `make signoff` from an empty folder has ended
+  (signoff/pending, record r17, section 1).
 - Global route leaves 37 units of overflow at the macros' data-pin edges,
   which the detailed router clears (signoff/pending).
-- The clean build ran as two runs, r15 and r16, in one build folder. No
-  single uninterrupted run from an empty folder has been made; from r15's
-  and r16's times it would take about 6 h 10 min.
 - The rtl check rests 14 of 13,214 compare points on random cycles (record
   r16, section 7).
 - Mutant survivors 9 and 10 hold the pipeline clock gate open, a power fault
@@ -95,9 +112,8 @@ named:
 - The base's worst transition is 1.48 ns at u_grid_ram3 web0 at ss,
   against its 1.5 ns limit (flow/timing_read.tcl on the signed base).
 - The ECO stages' hold repair loads both corners in one session, in which
-  the generated AXI clock takes the slow corner's source latency at ff.
-  Since release 1.0 the stages read their figures one mode and corner a
-  session (record r17, section 2).
+  the generated AXI clock takes the slow corner's source latency at ff
+  (record r17, section 2).
 
 Every miss is in signoff/pending with its figure and cause, and every run is
 in the Run Table of runs/.
@@ -134,10 +150,18 @@ stamp.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, runs the
 full sign-off of each (`build/signoff/full/`, `build/signoff/eco/`), the
 project's own checks on both final databases and writes the views of both.
-Once the base is at GDS it runs two lanes side by side: the base's sign-off,
-own checks and views beside the two ECO rounds, then the ECO's own checks
-and views beside its sign-off. The side lane takes `SIDE_THREADS` cores and
-writes to build/logs/; on 15 cores, `make signoff THREADS=8 SIDE_THREADS=7`.
+The base's stages up to GDS take `GDS_THREADS` cores. Once the base is at
+GDS it runs two lanes side by side: the base's sign-off, own checks and
+views beside the two ECO rounds, then the ECO's own checks and views beside
+its sign-off. The side lane takes `SIDE_THREADS` cores and writes to
+build/logs/; on 15 cores, `make signoff THREADS=8 SIDE_THREADS=7
+GDS_THREADS=15`. Both sign-off runs take the release bars (`--release`),
+under which nothing may be open and the figures must match
+runs/signoff.csv. `RELEASE_FLAGS=--record` runs them with `--record`
+instead, which renews that file after a change that moves the figures.
+The finish stage and both ECO stages time their database in each mode at
+ss and ff, each in an OpenROAD session of its own (flow/timing_read.tcl),
+and print a MISS line for each mode and corner that misses.
 The stages are also targets: `make synth`, `floorplan`, `place`, `cts`,
 `route`, `final`, `gds`, and the views `make views` (GDS, LEF, Liberty at ss
 and at ff each in a session of its own, netlist, SPEF per corner, and a
