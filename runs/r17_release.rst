@@ -21,9 +21,10 @@ It reached the base's GDS at 06:19 (3 h 45 min), printed no MISS line on
 the way apart from the global route's listed overflow (37 units), and
 started its two lanes: the base's sign-off with ``--record``, own checks
 and views (7 threads) beside the ECO revision's rounds (8 threads). The
-session's stop ended the run while the base's sign-off was in its DRC
-check and the ECO revision's first round was in its antenna rounds, so r17
-has no verdict (section 5).
+base's sign-off gave SIGNOFF PASS for ``teds_demod`` (section 4). The
+session's stop ended the run in the base lane's own checks and the ECO
+revision's first round, so r17 has no ECO revision and no verdict of the
+whole target (section 5).
 
 The next table gives r17's stage times from the files' times in its build
 folder, against run r15, ``make signoff`` from an empty folder at commit
@@ -217,12 +218,20 @@ the next table (build/flow/reports/close.rpt of r17).
 No transition or capacitance violation, no DRC marker and no antenna net
 were left, and the stage printed no MISS line.
 
-The base's sign-off run of r17 (``--record``, build/signoff/full) had
-passed 27 checks when it was ended, among them slack, electrical, antenna,
-routing, ir, power, lvs, equiv, rtl and clocks; drc, goals, levels, faults
-and record had not ended, and runs/signoff.csv was not renewed. The worst
-slack in its own reports equals the closing ECO's timing read, as the next
-table shows.
+The base's sign-off run of r17 (``--record``, build/signoff/full) ended
+``SIGNOFF PASS teds_demod: 29 passed`` (not applicable: frozen, rebuilt,
+levels, faults, record) after 3,401 s in its DRC check, and wrote the
+base's 16 figures to runs/signoff.csv (excerpt runs/r17_signoff.txt,
+report excerpts runs/r17_base_reports.txt). Against r14's record, setup
+moved from +0.0965 to +0.1007 ns, hold from +0.0357 to +0.0351 ns, power
+from 118.339 to 118.330 mW, wire length from 2,811,070 to 2,810,620 um and
+cell area from 463,157 to 463,144 um2. Static IR drop is 0.044% (0.80 mV)
+on VDD and 0.042% (0.75 mV) on VSS, DRC gives no marker and LVS passes.
+The own clock tree check passed in both modes at every corner (ss 3.457 ns
+insertion, 0.577 ns skew; tt clock-pin slew 0.142 ns) and failed its bad
+database, and the scan shift check passed 8 chains of 517 to 518 flops.
+The worst slack in the sign-off's own reports equals the closing ECO's
+timing read, as the next table shows.
 
 .. table:: Worst slack in r17's sign-off reports (timing/MODE/CORNER), ns
 
@@ -246,11 +255,15 @@ antenna round placed 147 diodes on 62 nets; the run ended there.
 
 - r17 did not end. The session's stop ended it in the ECO revision's
   rounds, so the ECO revision of r17 has no final database and no
-  sign-off run, and the base lane ended before its sign-off verdict, own checks and views. Release 1.1 is therefore not
+  sign-off run, and the base lane ended before its hold buffer, four-state,
+  floorplan and clock gate checks and its views. Release 1.1 is therefore not
   made, and the Integration Datasheet, the report excerpts and the README's
   target table still describe the signed databases of release 1.0.
 - ``signoff run --release`` was not tried: it needs both revisions of a
-  finished run, with runs/signoff.csv renewed from a run of its own.
+  finished run, with runs/signoff.csv renewed from a run of its own. The
+  base's figures are renewed (r17); the ECO revision's are r14f's, and
+  r17's ECO touch share, which the record holds to 2% (0.017724), is not
+  known.
 - On this machine the stages up to the base's GDS take 3 h 40 to 3 h 45 min
   at 8 threads (r15, r17). With r16's lanes (ECO rounds 102 min, the ECO's
   sign-off 50 min) the whole target takes about 6 h 20 min, more than a

@@ -48,8 +48,8 @@ parasitics in r07. Hold is at ff.
                               clean build
    r16   e86035d  10          sign-off (GDS),      +0.097    0.0        +0.036    37 (GR)         0    463,157     66,659
                               both revisions       +0.062    0.0        +0.015    --              0    467,540
-   r17   9cb42f3  10          GDS, base sign-off   +0.101    0.0        +0.035    37 (GR)         --   --          66,659
-                              not ended
+   r17   9cb42f3  10          sign-off (GDS),      +0.101    0.0        +0.035    37 (GR)         0    463,144     66,659
+                              base, ECO not ended
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -107,9 +107,9 @@ revision).
 Run r17 (record r17) is ``make signoff`` on a clean clone of commit
 9cb42f3 with an empty build folder, the first with the stages' timing read
 one mode and corner a session and with every routed wire kept through the
-incremental routes. It reached the base's GDS after 3 h 45 min; its figures are from the sign-off's
-own timing reports, and the session's stop ended it in the base's DRC and
-the ECO revision's first round.
+incremental routes. It reached the base's GDS after 3 h 45 min, and the base's sign-off run
+gave SIGNOFF PASS and renewed the base's figures in runs/signoff.csv; the
+session's stop ended it in the ECO revision's first round.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

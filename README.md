@@ -87,9 +87,11 @@ Run r17, `make signoff` of commit 9cb42f3 from a clean checkout and an empty
 build folder with `RELEASE_FLAGS=--record`, reached the base's GDS after
 3 h 45 min. Its closing ECO read setup +0.101 ns and hold +0.035 ns, as the
 sign-off's reports of the same database do, and every one of its routes kept
-the untouched wires. The session's stop ended it during the base's sign-off
-and the ECO revision's first round (record r17). Release 1.1 needs one such
-run to end, then `signoff run --release` on both revisions.
+the untouched wires. The base's sign-off gave SIGNOFF PASS for `teds_demod`
+(29 checks) and renewed the base's figures in runs/signoff.csv (excerpts
+runs/r17_signoff.txt and runs/r17_base_reports.txt). The session's stop
+ended the run in the ECO revision's first round (record r17). Release 1.1
+needs one such run to end, then `signoff run --release` on both revisions.
 
 Closed in release 1.0:
 - the base revision (run r14, record r14) and the ECO revision (run r14f,
