@@ -10,7 +10,7 @@ teds_demod: Integration Datasheet
 ==============
 
 ``teds_demod`` is the slot demodulator of the TEDS base-station baseband ASIC.
-It is one flat sky130hd block of 66,659 cells after synthesis (run r14) and
+It is one flat sky130hd block of 66,659 cells after synthesis (run r17) and
 nine 512x32 SRAMs on a die of 3,295.9 um by 2,090.1 um, clocked at 12.0 ns. Signals route on met1
 to met4, and met5 carries the chip's power straps. Its function is given in
 the teds_demod Slot Demodulator Datasheet and its ports, registers and
@@ -33,7 +33,7 @@ south edge and y on the side edges. The core spans 12.42 um to 3,283.48 um in
 x and 19.04 um to 2,078.08 um in y.
 
 flow/pins.tcl derives the span of each interface from the core and the SRAM
-rows. The spans on the outline of run r14 are given in the next table.
+rows. The spans on the outline of run r17 are given in the next table.
 
 .. table:: Pin spans
 
@@ -52,7 +52,7 @@ The AXI span ends 10 um short of the south SRAM row, and the decoder pins lie
 in the lower half of the logic band so that their registers stay near the
 clock trunk.
 
-The placed pins are read from the base revision's final database (run r14)
+The placed pins are read from the base revision's final database (run r17)
 by scripts/pin_table.tcl, which writes the tables below. The next table
 gives the pins of each side with the size of their shapes.
 
@@ -74,7 +74,7 @@ every signal pin.
 The AXI inputs that the block does not read (``s_axi_araddr[0:1]``,
 ``s_axi_awaddr[0:1]``, ``s_axi_wdata[21:31]`` and ``s_axi_wstrb[3]``) sit
 together at the west end of the AXI span. The ECO revision's final database
-(run r14f) gives the same tables. The exact pin shapes are in the LEF view.
+(run r19) gives the same tables. The exact pin shapes are in the LEF view.
 
 3. Supplies
 ===========
@@ -95,7 +95,7 @@ The met5 straps are the block's supply pins. They cross the core from west
 to east, and ``VSS`` and ``VDD`` alternate from the south core edge, with
 ``VSS`` lowest. The next table gives each net's pin shapes and straps by
 layer, as scripts/pin_table.tcl reads them from the base revision's final
-database (run r14).
+database (run r17).
 
 .. include:: integration_pins.inc
    :start-after: .. begin supply pins
@@ -106,9 +106,9 @@ direction of its layer. The pitch is between lines of one net. The met4 lines
 are cut into several shapes at the SRAMs, and a few of them stand off the
 pitch beside the macros (the count in brackets gives the spacings at the
 pitch). The met2 and met3 pads of the via stacks are left out of the table.
-Every met5 strap is also a pin shape. In run r14, 61 of the ``VSS`` straps
+Every met5 strap is also a pin shape. In run r17, 61 of the ``VSS`` straps
 end at 3,283.59 um and the others at 3,283.48 um. The ECO revision's final
-database (run r14f) gives the same table.
+database (run r19) gives the same table.
 
 The chip's met5 straps continue the block's at the same pitch and must land
 on the met5 pins of the LEF view. The pins end 12.42 um inside the west die
@@ -138,29 +138,29 @@ registered once on ``clk``. The clocks are listed in the next table.
 with no synchronizer. The constraints drive ``clk`` from a ``clkbuf_8``.
 
 The front end and the decoder balance their port registers against the
-block's insertion delay. The next table gives the routed figures of run r14,
+block's insertion delay. The next table gives the routed figures of run r17,
 with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
 nominal at tt), over every register and SRAM clock pin in func mode
 (``make check-clock-tree-final``). The SRAM clock pins rest on a
 typical-only timing view, so figures that include them are estimates. The
-ECO revision of r14 (run r14f) moves the latest pin 3 ps earlier at
-ss (3.452 ns, skew 0.569 ns).
+ECO revision (run r19) moves the latest pin 13 ps later at ss (3.470 ns,
+skew 0.574 ns).
 
-.. table:: Clock tree, run r14 routed
+.. table:: Clock tree, run r17 routed
 
    ======  ===========  ===========  ========  ================
    Corner  Earliest ns  Latest ns    Skew ns   Port registers
                                                from mean ns
    ======  ===========  ===========  ========  ================
-   ss      2.882        3.455        0.573     0.263
-   ff      1.041        1.272        0.230     0.136
-   tt      1.616        1.954        0.338     0.193
+   ss      2.880        3.457        0.577     0.268
+   ff      1.040        1.272        0.232     0.138
+   tt      1.617        1.956        0.339     0.196
    ======  ===========  ===========  ========  ================
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss, and 0.5 ns
 for the port registers about their mean at every corner. The register
-clock-pin slew at tt is 141 ps against a limit of 150 ps in run r14 (the
-sign-off command reads 141.4 ps), after the route repair stage split the
+clock-pin slew at tt is 142 ps against a limit of 150 ps in run r17 (the
+sign-off command reads 141.9 ps), after the route repair stage split the
 two copies of the pipeline clock gate that gave 178 ps in run r12a.
 
 5. Port Budgets
@@ -241,18 +241,19 @@ typical only, the power and the drop are estimates. The drop covers the
 block's grid up to its met5 pins. The drop along the chip's met5 straps adds
 to it.
 
-The worst drop of each rail in run r16's sign-off of both revisions is given
-in the next table, against 1.80 V.
+The worst drop of each rail in the sign-off runs of both revisions (run r17
+for the base, run r19 for the ECO revision) is given in the next table,
+against 1.80 V.
 
-.. table:: Static IR drop, run r16
+.. table:: Static IR drop, runs r17 and r19
 
    ========  ====  ========  =======  ======  =========================================================
    Revision  Rail  Power mW  Drop mV  Drop %  Worst point (um)
    ========  ====  ========  =======  ======  =========================================================
-   Base      VDD   118.34    0.798    0.044   ``clock_trunk_1`` (954.04, 636.48)
-   Base      VSS   118.34    0.750    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
-   ECO       VDD   118.68    0.795    0.044   ``clock_trunk_1`` (954.04, 636.48)
-   ECO       VSS   118.68    0.750    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
+   Base      VDD   118.33    0.800    0.044   ``clock_trunk_1`` (954.04, 636.48)
+   Base      VSS   118.33    0.751    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
+   ECO       VDD   118.69    0.799    0.044   ``clock_trunk_1`` (954.04, 636.48)
+   ECO       VSS   118.69    0.750    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
    ========  ====  ========  =======  ======  =========================================================
 
 The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). The flow reads a
@@ -265,19 +266,22 @@ it is an estimate. This includes the SRAM read paths in both Liberty views.
 8.1 Final Databases
 -------------------
 
-The base revision's final database was made by run r14 and the ECO
-revision's by run r14f. Run r16, ``make signoff`` on a clean clone of commit
-e86035d, rebuilt both byte for byte, signed both off (SIGNOFF PASS for
-``teds_demod`` and ``teds_demod_eco``) and wrote the views of both. The
-databases are listed in the next table.
+The base revision's final database was made by run r17, ``make signoff``
+on a clean clone of commit 9cb42f3 from an empty build folder, which signed
+it off (SIGNOFF PASS for ``teds_demod``) and wrote its views. The ECO
+revision's was made by run r19, the two ECO rounds of commit 5933fe1 on
+r17's base, which signed it off (SIGNOFF PASS for ``teds_demod_eco``) and
+wrote its views. Up to the detailed route, a clean build of commit 5933fe1
+(run r18) gave r17's databases byte for byte; no single run has yet built
+both revisions from an empty folder with this flow. The databases are listed in the next table.
 
 .. table:: Final databases
 
    ========  ===============  =========  ===================================  ===================
    Revision  Folder           Made by    Last stage                           sha256, first 16
    ========  ===============  =========  ===================================  ===================
-   Base      build/flow/      run r14    closing ECO, route (``make final``)  6ca6bc8ec60a0abf
-   ECO       build/eco/       run r14f   ECO round 2, route (``make eco``)    ad3052b755732d92
+   Base      build/flow/      run r17    closing ECO, route (``make final``)  d01cb968660c4f11
+   ECO       build/eco/       run r19    ECO round 2, route (``make eco``)    8ee60be5e6a7442f
    ========  ===============  =========  ===================================  ===================
 
 Each last stage is flow/eco_route.tcl, which routes the nets that its repair
@@ -322,17 +326,18 @@ wire parasitics only (``PIN_CAP NONE``) in pF and ohm.
 
 The sign-off command extracts each database again with the same two rules
 files, and with the kit's nominal rules at tt. Its totals of wire capacitance
-in run r16 are given in the next table. The ``*D_NET`` totals of each
-revision's two SPEF files, summed outside the flow, agree with them to
+in runs r17 and r19 are given in the next table, with the count of
+``*D_NET`` entries of each revision's SPEF files. The ``*D_NET`` totals of
+those files, summed outside the flow, agree with the sign-off's figures to
 0.01 pF. No SPEF view is delivered at tt.
 
-.. table:: Wire capacitance, run r16 sign-off
+.. table:: Wire capacitance, sign-off of runs r17 and r19
 
    ========  ======  ==============  ==============  ==============
    Revision  Nets    ss, maximum pF  ff, minimum pF  tt, nominal pF
    ========  ======  ==============  ==============  ==============
-   Base      69,751  549.36          451.89          510.17
-   ECO       69,838  551.06          453.28          511.67
+   Base      69,749  549.32          451.86          510.15
+   ECO       69,831  550.73          452.97          511.32
    ========  ======  ==============  ==============  ==============
 
 8.3 Views
@@ -387,10 +392,10 @@ the integrator's SRAM views.
 Both targets end with a check that every file exists and is not empty, and
 that neither SDC holds a ``$`` or a ``source``, ``if`` or ``info exists``
 command outside brace-quoted object names. ``make check-views`` runs the check
-alone. In run r16, ``make views`` and ``make eco-views`` each wrote the nine
-views of their revision and passed the check. The GDS, netlist and SPEF views
-are byte for byte the final files of their revision, and the LEF views of
-the two revisions are identical.
+alone. In run r17, ``make views`` wrote the nine views of the base and
+passed the check, and in run r19 ``make eco-views`` wrote the nine views of the ECO revision and passed it. The GDS,
+netlist and SPEF views are byte for byte the final files of their revision,
+and the LEF views of the two revisions are identical.
 
 9. Revisions
 ============
@@ -404,8 +409,8 @@ shows.
    Revision  Use                         Database  Views             Hold         Max         Sign-off configuration
                                                                      uncertainty  transition
    ========  ==========================  ========  ================  ===========  ==========  ============================
-   Base      engineering-sample shuttle  run r14   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
-   ECO       production                  run r14f  build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
+   Base      engineering-sample shuttle  run r17   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
+   ECO       production                  run r19   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
    ========  ==========================  ========  ================  ===========  ==========  ============================
 
 The ECO revision is made on the base's routed database in two stages:

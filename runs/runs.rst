@@ -50,6 +50,9 @@ parasitics in r07. Hold is at ff.
                               both revisions       +0.062    0.0        +0.015    --              0    467,540
    r17   9cb42f3  10          sign-off (GDS),      +0.101    0.0        +0.035    37 (GR)         0    463,144     66,659
                               base, ECO not ended
+   r18   5933fe1  10          detailed route,      --        --         --        37 (GR)         0    --          66,659
+                              clean, stopped
+   r19   5933fe1  10          ECO sign-off (GDS)   +0.138    0.0        +0.015    --              0    467,428     66,659
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -110,6 +113,13 @@ one mode and corner a session and with every routed wire kept through the
 incremental routes. It reached the base's GDS after 3 h 45 min, and the base's sign-off run
 gave SIGNOFF PASS and renewed the base's figures in runs/signoff.csv; the
 session's stop ended it in the ECO revision's first round.
+Run r18 (record r18) is ``make signoff`` on a clean clone of commit
+5933fe1 with an empty build folder and every core for the stages up to the
+base's GDS; its databases are r17's byte for byte up to the detailed
+route, where it was stopped, and its DRC column is the router's count.
+Run r19 (record r18, section 3) is the ECO revision of commit 5933fe1,
+its two rounds built on r17's final database, and signed off with its own
+configuration.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -7,91 +7,103 @@ two-branch MRC equalization, max-log demapping and decision-directed anchor
 refinement, exchanging LLRs with the turbo decoder on each pass. It is one flat
 level of about 66,000 cells at `CHEST_WIDTH` 10 and nine 512x32 SRAMs.
 
-![Routed layout of run r14, cells coloured by unit](runs/layout_routed.png)
+![Routed layout of run r17 (base), cells coloured by unit](runs/layout_routed.png)
 
 ## Targets and results
 
-The table gives each target against the measured result of both revisions,
-the base `teds_demod` and the ECO revision `teds_demod_eco`. Rows marked r16
-are read from the sign-off reports of run r16, or from its own checks where
-the row says so. Run r16 is `make signoff` at commit e86035d, which rebuilt
-the signed databases of runs r14 (base) and r14f (ECO) byte for byte. Timing
-covers the func and shift modes at ss, tt and ff. A port row gives the worst
-setup and hold slack of the interface's port paths, with the budget as input
-or output delay, over both modes and every corner, as the timer lists the
-worst path to each endpoint. Power and IR drop are estimates, because the
-SRAM's power comes only from its Liberty view and the 4 mW per macro of the
-specification.
+The table gives each target against the measured result of both revisions
+as main's flow builds them: the base `teds_demod` of run r17 (`make signoff`
+of commit 9cb42f3 from an empty build folder) and the ECO revision
+`teds_demod_eco` of run r19 (the two ECO rounds of commit 5933fe1 on r17's
+base). A row gives the run that measured it, from the sign-off reports or
+from the own check that the row names. Timing covers the func and shift
+modes at ss, tt and ff. A port row gives the worst setup and hold slack of
+the interface's port paths, with the budget as input or output delay, over
+both modes and every corner, as the timer lists the worst path to each
+endpoint. Power and IR drop are estimates, because the SRAM's power comes
+only from its Liberty view and the 4 mW per macro of the specification.
+Release 1.0's figures (runs r14, r14f and r16) are in the README of commit
+d76134b.
 
 | Target | Limit | Base `teds_demod` | ECO `teds_demod_eco` | Run |
 |---|---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | 3,583 cycles | bench `workload` (r14 and r16, sign-off bench) |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | 10 cycles | bench `workload` (r14 and r16, sign-off bench) |
-| Cells (scan netlist) | about 66,000 planned after the first synthesis (record r01), 72,000 ceiling | 66,659 | 66,659 (the same synthesized netlist) | r16 |
-| Starting utilization | 45% (all instances over the core) | 45.00% | 45.00% (outline frozen) | r12, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | 6.889 mm2, 1.58 | r16, sign-off goals |
-| Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | not read | r12 |
-| Detailed route | no violation | 0 violations, 0 shorts, 0 of 70,053 nets open | 0 violations, 0 shorts, 0 of 70,140 nets open | r16 |
-| Setup at ss after global route | within about 0.6 ns | -0.172 ns | not applicable (ECO on the routed base) | r12 |
-| Setup WNS at ss | 0 ns | +0.097 ns | +0.062 ns | r16 |
-| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.036 ns | +0.015 ns | r16 |
-| Port budget `fe_` | 4.8 ns | setup +2.899 ns, hold +0.170 ns | setup +2.881 ns, hold +0.148 ns | r16 |
-| Port budget `llr_` | 4.2 ns | setup +1.603 ns, hold +0.332 ns | setup +1.506 ns, hold +0.326 ns | r16 |
-| Port budget `apri_` | 4.2 ns | setup +1.804 ns, hold +0.073 ns | setup +1.665 ns, hold +0.054 ns | r16 |
-| Port budget `s_axi_` | 12.0 ns (against `aclk` in func) | setup +9.495 ns, hold +0.075 ns | setup +9.492 ns, hold +0.058 ns | r16 |
-| Port budget `irq` | 12.0 ns (against `aclk` in func) | setup +10.459 ns, hold +0.280 ns | setup +10.459 ns, hold +0.260 ns | r16 |
-| Port budget `aclk_phase` | 6.0 ns | setup +4.050 ns, hold +0.182 ns | setup +4.055 ns, hold +0.161 ns | r16 |
-| Port budget `scan_` | 20.0 ns in shift, 6.0 ns in func | setup +1.511 ns, hold +0.133 ns (both in func) | setup +1.505 ns, hold +0.111 ns (both in func) | r16 |
-| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over; worst u_grid_ram3 web0, 1.48 ns at ss | 0 pins over; worst u_anchor_ram addr0[1], 0.97 ns at ss | r16 (sign-off); worst pin from flow/timing_read.tcl on the same databases |
-| Capacitance | Liberty | 0 pins over, least margin at u_grid_ram3 dout0[4] (22.2 of 27.56 fF) | 0 pins over, least margin at u_apri_ram2 dout0[2] (21.7 of 27.56 fF) | r16 |
-| Antenna | no violation | 0 nets | 0 nets | r16 |
-| Static IR drop (estimate) | 3% per rail | VDD 0.044% (0.798 mV), VSS 0.042% (0.750 mV) | VDD 0.044% (0.795 mV), VSS 0.042% (0.750 mV) | r16 |
-| DRC | no marker | 0 markers from 236 KLayout rules (SRAM interiors and density not checked) | 0 markers from 236 KLayout rules (the same exclusions) | r16 |
-| LVS | match | pass (439,670 instances, 70,882 nets and 240 ports compared, 0 opens, 0 shorts) | pass (439,752 instances, 70,969 nets and 240 ports compared, 0 opens, 0 shorts) | r16 |
-| Power at the workload, func at tt (estimate) | none set | 118.34 mW (SRAMs 61.53, combinational 26.45, sequential 17.61, clock 12.75) | 118.68 mW (SRAMs 61.53, combinational 26.86, sequential 17.54, clock 12.76) | r16 |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.455 ns, 0.573 ns (own check) | 3.452 ns, 0.569 ns (own check) | r16 |
-| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 141.4 ps, 213 ps at ss (own check 141 ps, 263 ps) | 144.1 ps, 212 ps at ss (own check 144 ps, 260 ps) | r16 |
-| Hold buffers | under 8% of cell area | 0.44% | 0.43% | r16, own check |
-| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | 8 chains of 517 to 518 flops | r16, own check |
-| Coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% (same RTL) | 16b3ab1 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (same RTL) | 16b3ab1 |
-| Instances touched by the ECO | at most 2% | not applicable | 1,089 of 73,116 base cells, 1.49% (the sign-off goal reads 1.77%) | r16, own check and sign-off goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | SIGNOFF PASS, 31 checks pass | r16 |
-| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, r14's database byte for byte | SIGNOFF PASS, every own check passes, r14f's database byte for byte | r15 (f44f20d) and r16 (e86035d) |
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | 3,583 cycles | bench `workload` (sign-off bench, r17 and r19) |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | 10 cycles | bench `workload` (sign-off bench, r17 and r19) |
+| Cells (scan netlist) | about 66,000 planned after the first synthesis (record r01), 72,000 ceiling | 66,659 | 66,659 (the same synthesized netlist) | r17 |
+| Starting utilization | 45% (all instances over the core) | 44.97% | 44.97% (outline frozen) | r17, floorplan check |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.889 mm2, 1.58 | 6.889 mm2, 1.58 | r17 and r19, sign-off goals |
+| Global routing | no overflow | 37 units at macro pin edges, cleared by the detailed router | not read | r17 |
+| Detailed route | no violation | 0 violations, 0 shorts, 0 of 70,051 nets open | 0 violations, 0 shorts, 0 of 70,133 nets open | r17, r19 |
+| Setup at ss after global route | within about 0.6 ns | -0.172 ns | not applicable (ECO on the routed base) | r17 |
+| Setup WNS at ss | 0 ns | +0.101 ns | +0.138 ns | r17, r19 |
+| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.035 ns | +0.015 ns | r17, r19 |
+| Port budget `fe_` | 4.8 ns | setup +2.903 ns, hold +0.171 ns | setup +2.891 ns, hold +0.148 ns | r17, r19 |
+| Port budget `llr_` | 4.2 ns | setup +1.607 ns, hold +0.330 ns | setup +1.505 ns, hold +0.324 ns | r17, r19 |
+| Port budget `apri_` | 4.2 ns | setup +1.799 ns, hold +0.071 ns | setup +1.752 ns, hold +0.054 ns | r17, r19 |
+| Port budget `s_axi_` | 12.0 ns (against `aclk` in func) | setup +9.490 ns, hold +0.076 ns | setup +9.490 ns, hold +0.057 ns | r17, r19 |
+| Port budget `irq` | 12.0 ns (against `aclk` in func) | setup +10.457 ns, hold +0.281 ns | setup +10.457 ns, hold +0.261 ns | r17, r19 |
+| Port budget `aclk_phase` | 6.0 ns | setup +4.048 ns, hold +0.184 ns | setup +4.051 ns, hold +0.161 ns | r17, r19 |
+| Port budget `scan_` | 20.0 ns in shift, 6.0 ns in func | setup +1.508 ns, hold +0.134 ns (both in func) | setup +1.504 ns, hold +0.111 ns (both in func) | r17, r19 |
+| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over; worst u_grid_ram3 web0, 1.48 ns at ss | 0 pins over; worst _079629_ A1, 0.95 ns at ss | r17, r19 (sign-off); worst pin from flow/timing_read.tcl on the same databases |
+| Capacitance | Liberty | 0 pins over, least margin at u_anchor_ram dout1[16] (21.96 of 27.56 fF) | 0 pins over, least margin at u_apri_ram2 dout0[2] (21.70 of 27.56 fF) | r17, r19 |
+| Antenna | no violation | 0 nets | 0 nets | r17, r19 |
+| Static IR drop (estimate) | 3% per rail | VDD 0.044% (0.800 mV), VSS 0.042% (0.751 mV) | VDD 0.044% (0.799 mV), VSS 0.042% (0.750 mV) | r17, r19 |
+| DRC | no marker | 0 markers from 236 KLayout rules (SRAM interiors and density not checked) | 0 markers from 236 KLayout rules (the same exclusions) | r17, r19 |
+| LVS | match | pass (439,672 instances, 70,880 nets and 240 ports compared, 0 opens, 0 shorts) | pass (439,715 instances, 70,962 nets and 240 ports compared, 0 opens, 0 shorts) | r17, r19 |
+| Power at the workload, func at tt (estimate) | none set | 118.33 mW (SRAMs 61.53, combinational 26.44, sequential 17.61, clock 12.75) | 118.69 mW (SRAMs 61.53, combinational 26.84, sequential 17.55, clock 12.77) | r17, r19 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.457 ns, 0.577 ns (own check) | 3.470 ns, 0.574 ns (own check) | r17, r19 |
+| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 141.9 ps, 215 ps at ss (own check 142 ps, 268 ps) | 141.3 ps, 218 ps at ss (own check 141 ps, 268 ps) | r17, r19 |
+| Hold buffers | under 8% of cell area | 0.44% | 0.43% | r17, r19, own check |
+| Scan shift, final netlist | every chain | 8 chains of 517 to 518 flops | 8 chains of 517 to 518 flops | r17, r19, own check |
+| Coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% (same RTL) | r17, r19 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (same RTL) | r17, r19 |
+| Instances touched by the ECO | at most 2% | not applicable | 1,068 of 73,115 base cells, 1.46% (the sign-off goal reads 1.77%) | r19, own check and sign-off goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (`--record`); 30 with the release bars (`--release`) | SIGNOFF PASS, 30 checks pass (`--record`) | r17, r18 (section 2), r19 |
+| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | r17 from an empty folder to SIGNOFF PASS and every own check | not from one run: r17's ECO rounds were stopped, r19 built them on r17's base | r17, r19 |
 
 ## Status
 
-**Release 1.0** is commit e86035d, and both revisions are **signed off**.
-`make signoff` built them to GDS from a clean checkout, and the sign-off
-command gave SIGNOFF PASS for `teds_demod` and `teds_demod_eco` with every
-own check passing (runs r15 and r16, record r16, excerpts
-runs/r16_signoff.txt and runs/r16_eco_signoff.txt, report excerpts
-runs/r16_base_reports.txt and runs/r16_eco_reports.txt). The target table
-gives its figures. RTL is frozen at commit 45713c4. Its one change since,
-which puts the grid RAM capture registers on the free clock (commit
-9b775c4), answers Design Review finding R11.
+**Release 1.0** is commit e86035d, and both of its revisions are **signed
+off**. `make signoff` built them to GDS from a clean checkout, and the
+sign-off command gave SIGNOFF PASS for `teds_demod` and `teds_demod_eco`
+with every own check passing (runs r15 and r16, record r16). The README
+and Integration Datasheet that describe its databases are those of commit
+d76134b, and its report excerpts are runs/r16_base_reports.txt and
+runs/r16_eco_reports.txt. RTL is frozen at commit
+45713c4. Its one change since, which puts the grid RAM capture registers on
+the free clock (commit 9b775c4), answers Design Review finding R11.
 
-**Release 1.1** is not made yet. Main holds its changes (record r17):
+**Release 1.1 is not made.** Main's flow, which builds different databases
+from release 1.0's, is signed off in both revisions, but not yet by one
+uninterrupted `make signoff` from an empty folder:
+- Base: run r17, `make signoff` of commit 9cb42f3 from an empty build
+  folder, gave SIGNOFF PASS for `teds_demod` (29 checks, `--record`), every
+  own check passed and its views were written (record r17, excerpts
+  runs/r17_signoff.txt and runs/r17_base_reports.txt). The same database
+  gives SIGNOFF PASS with the release bars (`--release`, 30 checks, record
+  r18, section 2).
+- ECO revision: run r19, the two ECO rounds of commit 5933fe1 on r17's
+  base, gave SIGNOFF PASS for `teds_demod_eco` (30 checks, `--record`,
+  which renewed its figures in runs/signoff.csv). Every own check of the
+  ECO passed and its views were written (record r18, section 3, excerpts
+  runs/r19_signoff.txt and runs/r19_eco_reports.txt). Release 1.0's ECO
+  revision gives SIGNOFF PASS with the release bars (31 checks, record
+  r18, section 2).
+- A clean build of commit 5933fe1 (run r18) gave r17's databases byte for
+  byte up to the detailed route, at 15 threads as at 8. The whole target
+  takes about 6 h 20 min on this machine (record r18, section 1), and has
+  not yet run to its end in one piece with this flow.
+
+Main's changes since release 1.0 (records r17 and r18):
 - the stages' timing read, one mode and corner a session, which gives the
   sign-off command's setup and hold slack in every mode and corner of the
-  signed databases (section 2)
+  signed databases
 - routed wires kept through every incremental route, with no DRT-1010 stop
-  in any route since (section 3), and up to three antenna rounds in the
-  ECO route
+  in any route since, and up to three antenna rounds in the ECO route
 - `make signoff` with the release bars (`RELEASE_FLAGS`, default
   `--release`) and `GDS_THREADS` for the stages up to the base's GDS
-- the Integration Datasheet, the report excerpts and this README on the
-  signed databases, and flow comments without run history
-
-Run r17, `make signoff` of commit 9cb42f3 from a clean checkout and an empty
-build folder with `RELEASE_FLAGS=--record`, reached the base's GDS after
-3 h 45 min. Its closing ECO read setup +0.101 ns and hold +0.035 ns, as the
-sign-off's reports of the same database do, and every one of its routes kept
-the untouched wires. The base's sign-off gave SIGNOFF PASS for `teds_demod`
-(29 checks) and renewed the base's figures in runs/signoff.csv (excerpts
-runs/r17_signoff.txt and runs/r17_base_reports.txt). The session's stop
-ended the run in the ECO revision's first round (record r17). Release 1.1
-needs one such run to end, then `signoff run --release` on both revisions.
+- the Integration Datasheet, the report excerpts and this README on main's
+  signed databases (r17 and r19), and flow comments without run history
 
 Closed in release 1.0:
 - the base revision (run r14, record r14) and the ECO revision (run r14f,
@@ -103,7 +115,7 @@ Closed in release 1.0:
 
 Open, each with its figure in signoff/pending or in the record named:
 - No single uninterrupted `make signoff` from an empty folder has ended
-  (signoff/pending, record r17, section 1).
+  with this flow (signoff/pending, record r18, section 1).
 - Global route leaves 37 units of overflow at the macros' data-pin edges,
   which the detailed router clears (signoff/pending).
 - The rtl check rests 14 of 13,214 compare points on random cycles (record
@@ -112,7 +124,7 @@ Open, each with its figure in signoff/pending or in the record named:
   only, and escape the bench. The clock-gate check fails on both
   (`make clock-gate-bad`, record r16, section 7).
 - The base's worst transition is 1.48 ns at u_grid_ram3 web0 at ss,
-  against its 1.5 ns limit (flow/timing_read.tcl on the signed base).
+  against its 1.5 ns limit (flow/timing_read.tcl on r17's base).
 - The ECO stages' hold repair loads both corners in one session, in which
   the generated AXI clock takes the slow corner's source latency at ff
   (record r17, section 2).
@@ -157,7 +169,8 @@ GDS it runs two lanes side by side: the base's sign-off, own checks and
 views beside the two ECO rounds, then the ECO's own checks and views beside
 its sign-off. The side lane takes `SIDE_THREADS` cores and writes to
 build/logs/; on 15 cores, `make signoff THREADS=8 SIDE_THREADS=7
-GDS_THREADS=15`. Both sign-off runs take the release bars (`--release`),
+GDS_THREADS=15`; the whole target then takes about 6 h 20 min on this
+machine (record r18). Both sign-off runs take the release bars (`--release`),
 under which nothing may be open and the figures must match
 runs/signoff.csv. `RELEASE_FLAGS=--record` runs them with `--record`
 instead, which renews that file after a change that moves the figures.
