@@ -266,22 +266,23 @@ it is an estimate. This includes the SRAM read paths in both Liberty views.
 8.1 Final Databases
 -------------------
 
-The base revision's final database was made by run r17, ``make signoff``
-on a clean clone of commit 9cb42f3 from an empty build folder, which signed
-it off (SIGNOFF PASS for ``teds_demod``) and wrote its views. The ECO
-revision's was made by run r19, the two ECO rounds of commit 5933fe1 on
-r17's base, which signed it off (SIGNOFF PASS for ``teds_demod_eco``) and
-wrote its views. Up to the detailed route, a clean build of commit 5933fe1
-(run r18) gave r17's databases byte for byte; no single run has yet built
-both revisions from an empty folder with this flow. The databases are listed in the next table.
+The final databases of release 1.1 were made by run r20, ``make signoff``
+on a clean clone of commit 320d48d from an empty build folder, which built
+both revisions to GDS in one run, signed both off (SIGNOFF PASS for
+``teds_demod`` and ``teds_demod_eco``, with the release bars) and wrote
+their views. The base database is byte for byte that of run r17
+(``make signoff`` of commit 9cb42f3), and the ECO revision's that of run
+r19 (the two ECO rounds of commit 5933fe1 on r17's base). The figures of
+this datasheet are read from the databases and sign-off reports of r17
+and r19. The databases are listed in the next table.
 
 .. table:: Final databases
 
    ========  ===============  =========  ===================================  ===================
    Revision  Folder           Made by    Last stage                           sha256, first 16
    ========  ===============  =========  ===================================  ===================
-   Base      build/flow/      run r17    closing ECO, route (``make final``)  d01cb968660c4f11
-   ECO       build/eco/       run r19    ECO round 2, route (``make eco``)    8ee60be5e6a7442f
+   Base      build/flow/      run r20    closing ECO, route (``make final``)  d01cb968660c4f11
+   ECO       build/eco/       run r20    ECO round 2, route (``make eco``)    8ee60be5e6a7442f
    ========  ===============  =========  ===================================  ===================
 
 Each last stage is flow/eco_route.tcl, which routes the nets that its repair
@@ -392,8 +393,9 @@ the integrator's SRAM views.
 Both targets end with a check that every file exists and is not empty, and
 that neither SDC holds a ``$`` or a ``source``, ``if`` or ``info exists``
 command outside brace-quoted object names. ``make check-views`` runs the check
-alone. In run r17, ``make views`` wrote the nine views of the base and
-passed the check, and in run r19 ``make eco-views`` wrote the nine views of the ECO revision and passed it. The GDS,
+alone. In run r20, ``make views`` wrote the nine views of the base and
+passed the check, and ``make eco-views`` wrote the nine views of the ECO
+revision and passed it, as in runs r17 and r19. The GDS,
 netlist and SPEF views are byte for byte the final files of their revision,
 and the LEF views of the two revisions are identical.
 
@@ -409,8 +411,8 @@ shows.
    Revision  Use                         Database  Views             Hold         Max         Sign-off configuration
                                                                      uncertainty  transition
    ========  ==========================  ========  ================  ===========  ==========  ============================
-   Base      engineering-sample shuttle  run r17   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
-   ECO       production                  run r19   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
+   Base      engineering-sample shuttle  run r20   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
+   ECO       production                  run r20   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
    ========  ==========================  ========  ================  ===========  ==========  ============================
 
 The ECO revision is made on the base's routed database in two stages:

@@ -53,6 +53,8 @@ parasitics in r07. Hold is at ff.
    r18   5933fe1  10          detailed route,      --        --         --        37 (GR)         0    --          66,659
                               clean, stopped
    r19   5933fe1  10          ECO sign-off (GDS)   +0.138    0.0        +0.015    --              0    467,428     66,659
+   r20   320d48d  10          sign-off (GDS),      +0.101    0.0        +0.035    37 (GR)         0    463,144     66,659
+                              release 1.1          +0.138    0.0        +0.015    --              0    467,428
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -120,6 +122,11 @@ route, where it was stopped, and its DRC column is the router's count.
 Run r19 (record r18, section 3) is the ECO revision of commit 5933fe1,
 its two rounds built on r17's final database, and signed off with its own
 configuration.
+Run r20 (record r20) is ``make signoff`` on a clean clone of commit
+320d48d with an empty build folder, which ran in one piece to both
+revisions' sign-off with the release bars, own checks and views; its
+databases are r17's and r19's byte for byte (first line the base, second
+the ECO revision). Commit 320d48d is release 1.1.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -12,9 +12,10 @@ level of about 66,000 cells at `CHEST_WIDTH` 10 and nine 512x32 SRAMs.
 ## Targets and results
 
 The table gives each target against the measured result of both revisions
-as main's flow builds them: the base `teds_demod` of run r17 (`make signoff`
-of commit 9cb42f3 from an empty build folder) and the ECO revision
-`teds_demod_eco` of run r19 (the two ECO rounds of commit 5933fe1 on r17's
+of release 1.1. Run r20, `make signoff` of commit 320d48d from an empty
+build folder in one piece, built them: its base `teds_demod` is run r17's
+byte for byte and its ECO revision `teds_demod_eco` is run r19's (the two
+ECO rounds of commit 5933fe1 on r17's
 base). A row gives the run that measured it, from the sign-off reports or
 from the own check that the row names. Timing covers the func and shift
 modes at ss, tt and ff. A port row gives the worst setup and hold slack of
@@ -58,43 +59,26 @@ d76134b.
 | Coverage, lines and branches | 90% | 100%, 99.7% | 100%, 99.7% (same RTL) | r17, r19 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (same RTL) | r17, r19 |
 | Instances touched by the ECO | at most 2% | not applicable | 1,068 of 73,115 base cells, 1.46% (the sign-off goal reads 1.77%) | r19, own check and sign-off goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (`--record`); 30 with the release bars (`--release`) | SIGNOFF PASS, 30 checks pass (`--record`) | r17, r18 (section 2), r19 |
-| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | r17 from an empty folder to SIGNOFF PASS and every own check | not from one run: r17's ECO rounds were stopped, r19 built them on r17's base | r17, r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass with the release bars (`--release`); 29 with `--record` | SIGNOFF PASS, 31 checks pass with the release bars (`--release`); 30 with `--record` | r20; r17, r19 |
+| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | one run from an empty folder, 5 h 34 min: SIGNOFF PASS and every own check, views written | the same run: SIGNOFF PASS and every own check, views written | r20 |
 
 ## Status
 
-**Release 1.0** is commit e86035d, and both of its revisions are **signed
-off**. `make signoff` built them to GDS from a clean checkout, and the
-sign-off command gave SIGNOFF PASS for `teds_demod` and `teds_demod_eco`
-with every own check passing (runs r15 and r16, record r16). The README
-and Integration Datasheet that describe its databases are those of commit
-d76134b, and its report excerpts are runs/r16_base_reports.txt and
-runs/r16_eco_reports.txt. RTL is frozen at commit
-45713c4. Its one change since, which puts the grid RAM capture registers on
-the free clock (commit 9b775c4), answers Design Review finding R11.
+**Release 1.1** is commit 320d48d, and both of its revisions are **signed
+off**. Run r20, `make signoff THREADS=8 SIDE_THREADS=7 GDS_THREADS=15` on a
+clean checkout of that commit with an empty build folder, built both
+revisions to GDS in one uninterrupted run of 5 h 34 min. Both sign-off runs
+took the release bars and gave SIGNOFF PASS for `teds_demod` (30 checks)
+and `teds_demod_eco` (31 checks), every own check passed and failed on its
+bad input, and the views of both were written (record r20, excerpt
+runs/r20_signoff.txt). The databases are runs r17's and r19's byte for
+byte, so the Integration Datasheet and the report excerpts
+runs/r17_base_reports.txt and runs/r19_eco_reports.txt describe them.
+RTL is frozen at commit 45713c4. Its one change since, which puts the grid
+RAM capture registers on the free clock (commit 9b775c4), answers Design
+Review finding R11.
 
-**Release 1.1 is not made.** Main's flow, which builds different databases
-from release 1.0's, is signed off in both revisions, but not yet by one
-uninterrupted `make signoff` from an empty folder:
-- Base: run r17, `make signoff` of commit 9cb42f3 from an empty build
-  folder, gave SIGNOFF PASS for `teds_demod` (29 checks, `--record`), every
-  own check passed and its views were written (record r17, excerpts
-  runs/r17_signoff.txt and runs/r17_base_reports.txt). The same database
-  gives SIGNOFF PASS with the release bars (`--release`, 30 checks, record
-  r18, section 2).
-- ECO revision: run r19, the two ECO rounds of commit 5933fe1 on r17's
-  base, gave SIGNOFF PASS for `teds_demod_eco` (30 checks, `--record`,
-  which renewed its figures in runs/signoff.csv). Every own check of the
-  ECO passed and its views were written (record r18, section 3, excerpts
-  runs/r19_signoff.txt and runs/r19_eco_reports.txt). Release 1.0's ECO
-  revision gives SIGNOFF PASS with the release bars (31 checks, record
-  r18, section 2).
-- A clean build of commit 5933fe1 (run r18) gave r17's databases byte for
-  byte up to the detailed route, at 15 threads as at 8. The whole target
-  takes about 6 h 20 min on this machine (record r18, section 1), and has
-  not yet run to its end in one piece with this flow.
-
-Main's changes since release 1.0 (records r17 and r18):
+Closed in release 1.1 (records r17, r18 and r20):
 - the stages' timing read, one mode and corner a session, which gives the
   sign-off command's setup and hold slack in every mode and corner of the
   signed databases
@@ -102,8 +86,16 @@ Main's changes since release 1.0 (records r17 and r18):
   in any route since, and up to three antenna rounds in the ECO route
 - `make signoff` with the release bars (`RELEASE_FLAGS`, default
   `--release`) and `GDS_THREADS` for the stages up to the base's GDS
-- the Integration Datasheet, the report excerpts and this README on main's
-  signed databases (r17 and r19), and flow comments without run history
+- the Integration Datasheet, the report excerpts and this README on the
+  signed databases, and flow comments without run history
+- one uninterrupted `make signoff` from an empty folder (run r20)
+- the ECO within its touch budget, 1,068 of 73,115 base cells (1.46%),
+  with the touched instances listed in runs/r20_eco_touch.txt
+
+**Release 1.0** is commit e86035d (runs r15 and r16, record r16). The
+README and Integration Datasheet that describe its databases are those of
+commit d76134b, and its report excerpts are runs/r16_base_reports.txt and
+runs/r16_eco_reports.txt.
 
 Closed in release 1.0:
 - the base revision (run r14, record r14) and the ECO revision (run r14f,
@@ -114,8 +106,6 @@ Closed in release 1.0:
 - the report excerpts in runs/
 
 Open, each with its figure in signoff/pending or in the record named:
-- No single uninterrupted `make signoff` from an empty folder has ended
-  with this flow (signoff/pending, record r18, section 1).
 - Global route leaves 37 units of overflow at the macros' data-pin edges,
   which the detailed router clears (signoff/pending).
 - The rtl check rests 14 of 13,214 compare points on random cycles (record
@@ -129,8 +119,8 @@ Open, each with its figure in signoff/pending or in the record named:
   the generated AXI clock takes the slow corner's source latency at ff
   (record r17, section 2).
 
-Every miss is in signoff/pending with its figure and cause, and every run is
-in the Run Table of runs/.
+Every miss is in signoff/pending or in the record named, with its figure
+and cause, and every run is in the Run Table of runs/.
 
 ## Documents
 
@@ -169,8 +159,7 @@ GDS it runs two lanes side by side: the base's sign-off, own checks and
 views beside the two ECO rounds, then the ECO's own checks and views beside
 its sign-off. The side lane takes `SIDE_THREADS` cores and writes to
 build/logs/; on 15 cores, `make signoff THREADS=8 SIDE_THREADS=7
-GDS_THREADS=15`; the whole target then takes about 6 h 20 min on this
-machine (record r18). Both sign-off runs take the release bars (`--release`),
+GDS_THREADS=15`; the whole target then took 5 h 34 min in run r20 (record r20). Both sign-off runs take the release bars (`--release`),
 under which nothing may be open and the figures must match
 runs/signoff.csv. `RELEASE_FLAGS=--record` runs them with `--record`
 instead, which renews that file after a change that moves the figures.
