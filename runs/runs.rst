@@ -55,6 +55,8 @@ parasitics in r07. Hold is at ff.
    r19   5933fe1  10          ECO sign-off (GDS)   +0.138    0.0        +0.015    --              0    467,428     66,659
    r20   320d48d  10          sign-off (GDS),      +0.101    0.0        +0.035    37 (GR)         0    463,144     66,659
                               release 1.1          +0.138    0.0        +0.015    --              0    467,428
+   r21   b5cec14  10          hold trace on r20    --        --         +0.035    --              --   463,144     66,659
+                              (no new database)                         +0.015                         467,428
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -127,6 +129,9 @@ Run r20 (record r20) is ``make signoff`` on a clean clone of commit
 revisions' sign-off with the release bars, own checks and views; its
 databases are r17's and r19's byte for byte (first line the base, second
 the ECO revision). Commit 320d48d is release 1.1.
+Run r21 (record r21) times the hold buffers of r20's two databases with
+one corner a session and with both, and builds nothing; its Hold column
+repeats the sign-off figures of the databases it read.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -115,9 +115,12 @@ Open, each with its figure in signoff/pending or in the record named:
   (`make clock-gate-bad`, record r16, section 7).
 - The base's worst transition is 1.48 ns at u_grid_ram3 web0 at ss,
   against its 1.5 ns limit (flow/timing_read.tcl on r17's base).
-- The ECO stages' hold repair loads both corners in one session, in which
-  the generated AXI clock takes the slow corner's source latency at ff
-  (record r17, section 2).
+- Every hold repair of the flow loads both corners in one session, in
+  which the generated AXI clock takes the slow corner's source latency at
+  ff (record r17, section 2). 85 of the 201 hold buffers of both revisions
+  (851 um2, on `aclk` paths from the tree and global route stages) are
+  spare with one corner a session, and the worst path from `aclk` into
+  `clk` reads 21 ps optimistic there (record r21).
 
 Every miss is in signoff/pending or in the record named, with its figure
 and cause, and every run is in the Run Table of runs/.
