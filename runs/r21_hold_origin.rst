@@ -24,19 +24,18 @@ one thread each (86 s in all):
 
 - scripts/hold_origin.tcl on each revision's final database and SPEF, in
   func and shift at ss and at ff with that corner alone, and in func at ff
-  with both corners loaded. For each hold buffer it takes the worst
-  hold paths through the buffer (up to ten for each capture clock) and
-  gives each path's slack less the delay
-  of the hold buffers on it, from the pin that drives the first to the
-  output of the last. A buffer is *spare* where that margin stays above
+  with both corners loaded. For each hold buffer it takes the worst hold
+  paths through the buffer (up to ten for each capture clock) and gives
+  each path's slack less the delay of the hold buffers on it, from the pin
+  that drives the first to the output of the last. A buffer is *spare* where that margin stays above
   zero on every one of those paths in all four one-corner sessions, and
   *needed* otherwise.
 - scripts/hold_stage_read.tcl on the tree stage's database (4_1_cts.odb),
   with its 113 hold buffers removed, read as the stage's repair reads it
   (func constraints with the scan controls free, placement parasitics),
   once with ff alone and once with ss and ff.
-- A listing of the hold buffers of each stage database, which gives each
-  buffer the stage that inserted it.
+- A listing of the hold buffers of each stage database. The first stage
+  database that holds a buffer names the stage that inserted it.
 
 Each script stops with a FAIL line on a missing database, SPEF or session
 output, or on a line it cannot parse. Both were run once on a bad input (a
@@ -64,8 +63,8 @@ against the stage's hold margin of 0.03 ns at ff.
    ==============  ==============  ==========  ==================
 
 On ``clk`` the two readings agree. On ``aclk`` the repair saw misses of
-about 1.4 ns where ff alone reads every endpoint above zero and 12 of them
-within 9 ps of the margin.
+about 1.4 ns where ff alone reads 12 endpoints under the margin, none of
+them below +0.021 ns.
 
 3. Hold Buffers of the Signed Databases
 =======================================
@@ -73,10 +72,10 @@ within 9 ps of the margin.
 Both revisions hold the same 201 hold buffers (200 ``dlygate4sd3_1`` and
 one ``buf_12``, 2,022 um2 in all). The ECO rounds inserted none: their
 hold repair found one endpoint, the SCD pin of
-``u_axi_regs.s_axi_rdata[29]`` at -0.607 ns with both corners loaded, which
-it left (RSZ-0064), and the delay-cell step did not take it. The next table
-groups the base's buffers by stage and by the capture clock of their worst
-path in func at ff.
+``u_axi_regs.s_axi_rdata[29]``, at -0.607 ns in round 1 and -0.620 ns in
+round 2 with both corners loaded. Each round left it (RSZ-0064), and the
+delay-cell step did not take it. The next table groups the base's buffers
+by stage and by the capture clock of their worst path in func at ff.
 
 .. table:: Hold buffers of the base, run r20 (base of r17)
 
