@@ -7,6 +7,7 @@ module anchor_est #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n_sync,
+    input  logic                         test_mode,
 
     // Slot configuration
     input  logic [1:0]                   cfg_bw,
@@ -164,16 +165,18 @@ module anchor_est #(
     end
 
     sram_512x32 #(.USE_PORT1(1'b1)) u_anchor_ram (
-        .clk      (clk),
-        .p0_cs    (anchor_p0_cs),
-        .p0_we    (anchor_p0_we),
-        .p0_wmask (4'hf),
-        .p0_addr  (anchor_p0_addr),
-        .p0_wdata (32'(anchor_p0_wdata)),
-        .p0_rdata (anchor_p0_rdata),
-        .p1_cs    (anchor_p1_cs),
-        .p1_addr  (anchor_p1_addr),
-        .p1_rdata (anchor_p1_rdata)
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (anchor_p0_cs),
+        .p0_we      (anchor_p0_we),
+        .p0_wmask   (4'hf),
+        .p0_addr    (anchor_p0_addr),
+        .p0_wdata   (32'(anchor_p0_wdata)),
+        .p0_rdata   (anchor_p0_rdata),
+        .p1_cs      (anchor_p1_cs),
+        .p1_addr    (anchor_p1_addr),
+        .p1_rdata   (anchor_p1_rdata)
     );
 
     // Read capture
@@ -487,16 +490,18 @@ module anchor_est #(
     logic              sweep_word;
 
     sram_512x32 #(.USE_PORT1(1'b1)) u_sums_ram (
-        .clk      (clk),
-        .p0_cs    (sums_p0_cs),
-        .p0_we    (sums_p0_cs),
-        .p0_wmask (4'hf),
-        .p0_addr  (sums_p0_addr),
-        .p0_wdata (sums_p0_wdata),
-        .p0_rdata (sums_p0_rdata),
-        .p1_cs    (sums_p1_cs),
-        .p1_addr  (sums_p1_addr),
-        .p1_rdata (sums_p1_rdata)
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (sums_p0_cs),
+        .p0_we      (sums_p0_cs),
+        .p0_wmask   (4'hf),
+        .p0_addr    (sums_p0_addr),
+        .p0_wdata   (sums_p0_wdata),
+        .p0_rdata   (sums_p0_rdata),
+        .p1_cs      (sums_p1_cs),
+        .p1_addr    (sums_p1_addr),
+        .p1_rdata   (sums_p1_rdata)
     );
 
     always_ff @(posedge clk) begin
@@ -679,20 +684,36 @@ module anchor_est #(
     logic [8:0]        reciprocal;
     logic [4:0]        update_shift;
     logic [2:0]        shift_offset;
+    logic              update_clock_on;
+    logic              update_clk;
 
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
-            update_valid <= '0;
-            upd_done     <= 1'b0;
+            update_valid    <= '0;
+            upd_done        <= 1'b0;
+            update_clock_on <= 1'b0;
         end else begin
-            update_valid <= {update_valid[7:0], sweep_active & sweep_update & ~sweep_word};
+            update_valid    <= {update_valid[7:0], sweep_active & sweep_update & ~sweep_word};
             // Places follow each other every two cycles, so only the last one
             // has no successor two steps behind it.
-            upd_done     <= update_valid[8] & ~update_valid[6];
+            upd_done        <= update_valid[8] & ~update_valid[6];
+            update_clock_on <= update_pending | (sweep_active & sweep_update) | (|update_valid);
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Update clock
+    // The update registers and the anchor write register are clocked from a
+    // pending update until one edge after the last anchor write, and on
+    // pilot writes. update_clock_on lags the update by an edge, which the
+    // pending cycle before the sweep and the length of update_valid cover.
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (update_clock_on | ld_pilot_valid),
+        .test_enable (test_mode),
+        .gated_clk   (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
         update_line[1] <= sums_p1_addr;
         for (int c = 2; c <= 4; c++) begin
             update_line[c] <= update_line[c - 1];
@@ -711,7 +732,7 @@ module anchor_est #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
         update_read_addr     <= {update_line[4][0], update_line[4][8:1]};
         update_write_line[6] <= update_read_addr;
         update_write_line[7] <= update_write_line[6];
@@ -743,7 +764,7 @@ module anchor_est #(
 
     // A place below the floor gets R = 0, so its anchors are written back
     // unchanged.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
         if (update_valid[2]) begin
             weight_byte0 <= sums_read[31:24];
         end
@@ -770,12 +791,12 @@ module anchor_est #(
 
     assign {update_n_q, update_n_i} = update_sums[5];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
         update_product_i <= update_n_i * signed'({1'b0, reciprocal});
         update_product_q <= update_n_q * signed'({1'b0, reciprocal});
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
         delta_i <= (24'(update_product_i) <<< 2) >>> update_shift;
         delta_q <= (24'(update_product_q) <<< 2) >>> update_shift;
     end
@@ -864,7 +885,7 @@ module anchor_est #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge update_clk) begin
         if (ld_pilot_valid) begin
             write_addr <= {1'b1, ld_j, ld_k};
             write_data <= pilot_anchor(pilot_product(ld_y[31:16], pilot_i_neg, pilot_q_neg));

@@ -5,6 +5,7 @@
 module grid_store (
     input  logic        clk,
     input  logic        rst_n_sync,
+    input  logic        test_mode,
 
     // Cell writes during the load
     input  logic        load_write,
@@ -54,61 +55,69 @@ module grid_store (
     sram_512x32 #(
         .USE_PORT1 (1'b0)
     ) u_grid_ram0 (
-        .clk      (clk),
-        .p0_cs    (ram_select[0]),
-        .p0_we    (load_write),
-        .p0_wmask (4'hF),
-        .p0_addr  (ram_address),
-        .p0_wdata (load_data),
-        .p0_rdata (ram_rdata[0]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata ()
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_select[0]),
+        .p0_we      (load_write),
+        .p0_wmask   (4'hF),
+        .p0_addr    (ram_address),
+        .p0_wdata   (load_data),
+        .p0_rdata   (ram_rdata[0]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (1'b0)
     ) u_grid_ram1 (
-        .clk      (clk),
-        .p0_cs    (ram_select[1]),
-        .p0_we    (load_write),
-        .p0_wmask (4'hF),
-        .p0_addr  (ram_address),
-        .p0_wdata (load_data),
-        .p0_rdata (ram_rdata[1]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata ()
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_select[1]),
+        .p0_we      (load_write),
+        .p0_wmask   (4'hF),
+        .p0_addr    (ram_address),
+        .p0_wdata   (load_data),
+        .p0_rdata   (ram_rdata[1]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (1'b0)
     ) u_grid_ram2 (
-        .clk      (clk),
-        .p0_cs    (ram_select[2]),
-        .p0_we    (load_write),
-        .p0_wmask (4'hF),
-        .p0_addr  (ram_address),
-        .p0_wdata (load_data),
-        .p0_rdata (ram_rdata[2]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata ()
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_select[2]),
+        .p0_we      (load_write),
+        .p0_wmask   (4'hF),
+        .p0_addr    (ram_address),
+        .p0_wdata   (load_data),
+        .p0_rdata   (ram_rdata[2]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   ()
     );
 
     sram_512x32 #(
         .USE_PORT1 (1'b0)
     ) u_grid_ram3 (
-        .clk      (clk),
-        .p0_cs    (ram_select[3]),
-        .p0_we    (load_write),
-        .p0_wmask (4'hF),
-        .p0_addr  (ram_address),
-        .p0_wdata (load_data),
-        .p0_rdata (ram_rdata[3]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata ()
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_select[3]),
+        .p0_we      (load_write),
+        .p0_wmask   (4'hF),
+        .p0_addr    (ram_address),
+        .p0_wdata   (load_data),
+        .p0_rdata   (ram_rdata[3]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -149,7 +158,18 @@ module grid_store (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The pilot sample registers load only on pilot writes, the cycles in
+    // which the anchor estimator reads them.
+    logic pilot_clk;
+
+    clock_gate u_pilot_gate (
+        .clk         (clk),
+        .enable      (load_write & load_pilot),
+        .test_enable (test_mode),
+        .gated_clk   (pilot_clk)
+    );
+
+    always_ff @(posedge pilot_clk) begin
         ld_k <= load_k;
         ld_j <= load_j;
         ld_y <= load_data;

@@ -5,6 +5,7 @@
 module soft_remap (
     input  logic               clk,
     input  logic               rst_n_sync,
+    input  logic               test_mode,
 
     // Slot configuration
     input  logic [1:0]         cfg_mod,
@@ -118,42 +119,48 @@ module soft_remap (
     end
 
     sram_512x32 #(.USE_PORT1(1'b0)) u_apri_ram0 (
-        .clk      (clk),
-        .p0_cs    (ram_cs[0]),
-        .p0_we    (apri_wr_valid),
-        .p0_wmask (4'hf),
-        .p0_addr  (ram_addr),
-        .p0_wdata (ram_wdata),
-        .p0_rdata (ram_rdata[0]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata (ram_port1_rdata[0])
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_cs[0]),
+        .p0_we      (apri_wr_valid),
+        .p0_wmask   (4'hf),
+        .p0_addr    (ram_addr),
+        .p0_wdata   (ram_wdata),
+        .p0_rdata   (ram_rdata[0]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   (ram_port1_rdata[0])
     );
 
     sram_512x32 #(.USE_PORT1(1'b0)) u_apri_ram1 (
-        .clk      (clk),
-        .p0_cs    (ram_cs[1]),
-        .p0_we    (apri_wr_valid),
-        .p0_wmask (4'hf),
-        .p0_addr  (ram_addr),
-        .p0_wdata (ram_wdata),
-        .p0_rdata (ram_rdata[1]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata (ram_port1_rdata[1])
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_cs[1]),
+        .p0_we      (apri_wr_valid),
+        .p0_wmask   (4'hf),
+        .p0_addr    (ram_addr),
+        .p0_wdata   (ram_wdata),
+        .p0_rdata   (ram_rdata[1]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   (ram_port1_rdata[1])
     );
 
     sram_512x32 #(.USE_PORT1(1'b0)) u_apri_ram2 (
-        .clk      (clk),
-        .p0_cs    (ram_cs[2]),
-        .p0_we    (apri_wr_valid),
-        .p0_wmask (4'hf),
-        .p0_addr  (ram_addr),
-        .p0_wdata (ram_wdata),
-        .p0_rdata (ram_rdata[2]),
-        .p1_cs    (1'b0),
-        .p1_addr  (9'd0),
-        .p1_rdata (ram_port1_rdata[2])
+        .clk        (clk),
+        .rst_n_sync (rst_n_sync),
+        .test_mode  (test_mode),
+        .p0_cs      (ram_cs[2]),
+        .p0_we      (apri_wr_valid),
+        .p0_wmask   (4'hf),
+        .p0_addr    (ram_addr),
+        .p0_wdata   (ram_wdata),
+        .p0_rdata   (ram_rdata[2]),
+        .p1_cs      (1'b0),
+        .p1_addr    (9'd0),
+        .p1_rdata   (ram_port1_rdata[2])
     );
 
     // -----------------------------------------------------------------------

@@ -261,6 +261,7 @@ module teds_demod #(
     grid_store u_grid_store (
         .clk            (clk),
         .rst_n_sync     (core_rst_n),
+        .test_mode      (test_mode),
         .load_write     (load_write),
         .load_n         (load_n),
         .load_data      (load_data),
@@ -286,6 +287,7 @@ module teds_demod #(
     ) u_anchor_est (
         .clk              (clk),
         .rst_n_sync       (core_rst_n),
+        .test_mode        (test_mode),
         .cfg_bw           (cfg_bw),
         .cfg_mod          (cfg_mod),
         .cfg_weight_floor (cfg_weight_floor),
@@ -316,6 +318,7 @@ module teds_demod #(
     soft_remap u_soft_remap (
         .clk            (clk),
         .rst_n_sync     (core_rst_n),
+        .test_mode      (test_mode),
         .cfg_mod        (cfg_mod),
         .iss_valid      (iss_valid),
         .iss_t          (iss_t),
