@@ -97,7 +97,8 @@ layout-png-routed:
 # Own checks
 # ==========================================================================
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad hold-buffers hold-buffers-bad netlist-placed
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad hold-buffers hold-buffers-bad netlist-placed \
+        power-breakdown power-breakdown-bad
 
 PDK_ROOT       ?= /opt/pdk
 CHECKS         ?= build/checks
@@ -191,6 +192,21 @@ hold-buffers-bad:
 	  && test -f $(CHECKS)/hold_buffers_bad/padded.odb \
 	  || { cat $(CHECKS)/hold_buffers_bad/pad.log; echo "FAIL hold-buffers-bad: no padded copy of $(HOLD_DB)"; exit 1; }
 	$(call own_check_bad,hold-buffers,$(CHECKS)/hold_buffers_bad/check.log,DATABASE=$(CHECKS)/hold_buffers_bad/padded.odb $(HOLD_BUFFERS),^FAIL hold-buffers: hold buffers are)
+
+# Power by unit, group, macro port and register bank, from a sign-off run's
+# power and activity. The instance sum must match the run's figure.
+POWER_RUN       ?= build/signoff/full
+POWER_BREAKDOWN  = openroad -python -no_splash scripts/power_breakdown.py --db $(POWER_RUN)/layout/final.odb \
+                   --activity $(POWER_RUN)/activity/activity.tcl --report $(POWER_RUN)/report.json
+
+power-breakdown:
+	$(call own_check,power-breakdown,$(CHECKS)/power_breakdown/check.log,$(POWER_BREAKDOWN) --power $(POWER_RUN)/power/instances.tsv --out $(CHECKS)/power_breakdown)
+
+power-breakdown-bad:
+	@mkdir -p $(CHECKS)/power_breakdown_bad
+	@python3 tests/cases/power_breakdown_bad.py $(POWER_RUN)/power/instances.tsv $(CHECKS)/power_breakdown_bad/instances.tsv \
+	  || { echo "FAIL power-breakdown-bad: no broken copy of $(POWER_RUN)/power/instances.tsv"; exit 1; }
+	$(call own_check_bad,power-breakdown,$(CHECKS)/power_breakdown_bad/check.log,$(POWER_BREAKDOWN) --power $(CHECKS)/power_breakdown_bad/instances.tsv --out $(CHECKS)/power_breakdown_bad,^FAIL power-breakdown: .* line [0-9]+ is not parsed)
 
 # ==========================================================================
 # Hand-off views

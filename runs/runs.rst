@@ -57,6 +57,8 @@ parasitics in r07. Hold is at ff.
                               release 1.1          +0.138    0.0        +0.015    --              0    467,428
    r21   b5cec14  10          hold trace on r20    --        --         +0.035    --              --   463,144     66,659
                               (no new database)                         +0.015                         467,428
+   r22   --       10          power breakdown of   --        --         --        --              --   463,144     66,659
+                              r20 (no database)
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -132,6 +134,9 @@ the ECO revision). Commit 320d48d is release 1.1.
 Run r21 (record r21) times the hold buffers of r20's two databases with
 one corner a session and with both, and builds nothing; its Hold column
 repeats the sign-off figures of the databases it read.
+Run r22 (record r22) splits the sign-off power of r20's base by unit,
+group, SRAM port and register bank, and builds nothing. It ran from the
+commit that adds scripts/power_breakdown.py.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -7,16 +7,10 @@ import argparse
 import collections
 import math
 import os
-import re
 
 import odb
 
-UNITS = ("u_grid_store", "u_anchor_est", "u_soft_remap", "u_mrc_eq", "u_pass_seq", "u_axi_regs")
-CLOCK_GATES = ("u_aclk_gate", "u_pipe_gate")
-PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
-PHYSICAL_MASTER = re.compile(r"__(tapvpwrvgnd|decap|fill|tap)_")
-SYNTHESIS_NAME = re.compile(r"^_[0-9]+_$")
-SCAN_PINS = {"SCD", "SCE"}
+import units
 
 
 # openroad -python prints a traceback for sys.exit, so leave through os._exit
@@ -48,87 +42,15 @@ def microns(value):
 
 
 # ==========================================================================
-# Categories from names and clock nets
+# Unit of every cell
 # ==========================================================================
 
-# Synthesis keeps the unit prefix on registers, macros and tie cells only.
-# Its logic cells are named _N_ and get the unit of the registers they feed.
-category = {}
-drivers = collections.defaultdict(list)
-macros = []
-logic = []
-for inst in block.getInsts():
-    master = inst.getMaster()
-    name = inst.getName()
-    if master.isBlock():
-        macros.append(inst)
-        continue
-    if master.getType() in PHYSICAL_TYPES or PHYSICAL_MASTER.search(master.getName()):
-        continue
-
-    outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
-    for net in outputs:
-        if net is not None:
-            drivers[net.getId()].append(inst)
-    prefix = name.split(".", 1)[0] if "." in name else None
-    if prefix in CLOCK_GATES or any(net is not None and net.getSigType() == "CLOCK" for net in outputs):
-        category[inst.getId()] = "clock"
-    elif prefix is not None:
-        category[inst.getId()] = prefix if prefix in UNITS else "other"
-    elif SYNTHESIS_NAME.match(name):
-        category[inst.getId()] = None
-        logic.append(inst)
-    else:
-        category[inst.getId()] = "added"
-
+assignment = units.assign(block)
+category = assignment.category
+macros = assignment.macros
+untraced = assignment.untraced
 if not category:
     fail(f"{args.db} holds no standard cells")
-
-
-# ==========================================================================
-# Unit of synthesis logic, by fan-in from unit registers
-# ==========================================================================
-
-# Breadth first from every unit cell back through data inputs, so shared
-# logic goes to the nearest register. Buffers added by the flow are passed
-# through but keep their own category.
-unit_of = {}
-queue = collections.deque()
-for inst in block.getInsts():
-    unit = category.get(inst.getId())
-    if unit in UNITS:
-        unit_of[inst.getId()] = unit
-        queue.append(inst)
-for inst in macros:
-    prefix = inst.getName().split(".", 1)[0]
-    if prefix in UNITS:
-        unit_of[inst.getId()] = prefix
-        queue.append(inst)
-
-while queue:
-    inst = queue.popleft()
-    unit = unit_of[inst.getId()]
-    for iterm in inst.getITerms():
-        if not iterm.isInputSignal() or iterm.getMTerm().getName() in SCAN_PINS:
-            continue
-        if iterm.getMTerm().getSigType() == "CLOCK":
-            continue
-        net = iterm.getNet()
-        if net is None or net.getSigType() != "SIGNAL":
-            continue
-        for driver in drivers.get(net.getId(), ()):
-            identifier = driver.getId()
-            if identifier in unit_of or category.get(identifier, "skip") not in (None, "added"):
-                continue
-            unit_of[identifier] = unit
-            queue.append(driver)
-
-untraced = 0
-for inst in logic:
-    unit = unit_of.get(inst.getId())
-    if unit is None:
-        untraced += 1
-    category[inst.getId()] = unit or "other"
 
 
 # ==========================================================================
