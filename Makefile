@@ -171,12 +171,15 @@ four-state: $(SRAM_COPY)
 four-state-bad: $(SRAM_COPY)
 	$(call own_check_bad,four-state,$(CHECKS)/four_state_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/four_state_bad --patch tests/cases/four_state_bad.patch,^FAIL four-state: [a-z_]+ is [xz])
 
-# The same run holds the pipeline clock gate closed through idle stretches.
+# The same run holds every power clock gate closed through idle stretches.
 # A gate stuck open, or one whose test enable is inverted, changes no output
 # and escapes the bench, so each must fail here.
 clock-gate-bad: $(SRAM_COPY)
 	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_bad --patch tests/cases/clock_gate_bad.patch,^FAIL clock-gate: the pipeline clock ran)
 	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_test_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_test_bad --patch tests/cases/clock_gate_test_bad.patch,^FAIL clock-gate: the pipeline clock ran)
+	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_sram_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_sram_bad --patch tests/cases/sram_gate_open_bad.patch,^FAIL clock-gate: the clock of u_grid_store.u_grid_ram3.u_port0_gate ran)
+	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_update_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_update_bad --patch tests/cases/update_gate_open_bad.patch,^FAIL clock-gate: the clock of u_anchor_est.u_update_gate ran)
+	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_pilot_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_pilot_bad --patch tests/cases/pilot_gate_open_bad.patch,^FAIL clock-gate: the clock of u_grid_store.u_pilot_gate ran)
 
 # Hold-buffer area
 HOLD_BUFFERS = HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl

@@ -188,29 +188,77 @@ module four_state_tb;
     end
 
     // =======================================================================
-    // Pipeline clock while idle
+    // Gated clocks while idle
     // =======================================================================
 
-    // The pipeline clock gate must close once the core is idle. A gate held
-    // open changes no output, so only an internal probe shows it.
-    bit idle_window = 0;
-    int idle_edges  = 0;
+    // Every power gate must close once the core is idle. A gate held open
+    // changes no output, so only internal probes show it. An unknown gate
+    // output also counts, since a rise to x is a posedge.
+    localparam int GATE_COUNT = 14;
 
-    always @(posedge dut.u_pipe_gate.gated_clk) begin
-        if (idle_window) begin
-            idle_edges++;
+    wire [GATE_COUNT-1:0] gated_clocks;
+
+    assign gated_clocks[0]  = dut.u_pipe_gate.gated_clk;
+    assign gated_clocks[1]  = dut.u_grid_store.u_pilot_gate.gated_clk;
+    assign gated_clocks[2]  = dut.u_anchor_est.u_update_gate.gated_clk;
+    assign gated_clocks[3]  = dut.u_grid_store.u_grid_ram0.u_port0_gate.gated_clk;
+    assign gated_clocks[4]  = dut.u_grid_store.u_grid_ram1.u_port0_gate.gated_clk;
+    assign gated_clocks[5]  = dut.u_grid_store.u_grid_ram2.u_port0_gate.gated_clk;
+    assign gated_clocks[6]  = dut.u_grid_store.u_grid_ram3.u_port0_gate.gated_clk;
+    assign gated_clocks[7]  = dut.u_soft_remap.u_apri_ram0.u_port0_gate.gated_clk;
+    assign gated_clocks[8]  = dut.u_soft_remap.u_apri_ram1.u_port0_gate.gated_clk;
+    assign gated_clocks[9]  = dut.u_soft_remap.u_apri_ram2.u_port0_gate.gated_clk;
+    assign gated_clocks[10] = dut.u_anchor_est.u_anchor_ram.u_port0_gate.gated_clk;
+    assign gated_clocks[11] = dut.u_anchor_est.u_anchor_ram.g_port1_on.u_port1_gate.gated_clk;
+    assign gated_clocks[12] = dut.u_anchor_est.u_sums_ram.u_port0_gate.gated_clk;
+    assign gated_clocks[13] = dut.u_anchor_est.u_sums_ram.g_port1_on.u_port1_gate.gated_clk;
+
+    string gate_labels [GATE_COUNT] = '{
+        "the pipeline clock",
+        "the clock of u_grid_store.u_pilot_gate",
+        "the clock of u_anchor_est.u_update_gate",
+        "the clock of u_grid_store.u_grid_ram0.u_port0_gate",
+        "the clock of u_grid_store.u_grid_ram1.u_port0_gate",
+        "the clock of u_grid_store.u_grid_ram2.u_port0_gate",
+        "the clock of u_grid_store.u_grid_ram3.u_port0_gate",
+        "the clock of u_soft_remap.u_apri_ram0.u_port0_gate",
+        "the clock of u_soft_remap.u_apri_ram1.u_port0_gate",
+        "the clock of u_soft_remap.u_apri_ram2.u_port0_gate",
+        "the clock of u_anchor_est.u_anchor_ram.u_port0_gate",
+        "the clock of u_anchor_est.u_anchor_ram.g_port1_on.u_port1_gate",
+        "the clock of u_anchor_est.u_sums_ram.u_port0_gate",
+        "the clock of u_anchor_est.u_sums_ram.g_port1_on.u_port1_gate"
+    };
+
+    bit idle_window = 0;
+    int idle_edges [GATE_COUNT];
+
+    for (genvar index = 0; index < GATE_COUNT; index++) begin : g_gate_probe
+        always @(posedge gated_clocks[index]) begin
+            if (idle_window) begin
+                idle_edges[index]++;
+            end
         end
     end
 
-    task automatic expect_idle_gate(input int cycles);
-        idle_edges  = 0;
+    task automatic expect_idle_gates(input int cycles);
+        int running;
+        for (int index = 0; index < GATE_COUNT; index++) begin
+            idle_edges[index] = 0;
+        end
         idle_window = 1;
         clk_cycles(cycles);
         idle_window = 0;
-        if (idle_edges != 0) begin
-            $display("FAIL clock-gate: the pipeline clock ran %0d edges in %0d idle cycles", idle_edges, cycles);
-        end else begin
-            $display("STATUS clock-gate: the pipeline clock stood still through %0d idle cycles", cycles);
+        running = 0;
+        for (int index = 0; index < GATE_COUNT; index++) begin
+            if (idle_edges[index] != 0) begin
+                $display("FAIL clock-gate: %s ran %0d edges in %0d idle cycles",
+                         gate_labels[index], idle_edges[index], cycles);
+                running++;
+            end
+        end
+        if (running == 0) begin
+            $display("STATUS clock-gate: %0d gated clocks stood still through %0d idle cycles", GATE_COUNT, cycles);
         end
     endtask
 
@@ -313,7 +361,7 @@ module four_state_tb;
         clk_cycles(20);
         axi_read(ADDR_STATUS, read_data);
         $display("STATUS after the dropped slot: %h, irq %b", read_data, irq);
-        expect_idle_gate(100);
+        expect_idle_gates(100);
 
         // Core reset alone, at its minimum length
         rst_n = 1'b0;
@@ -331,7 +379,7 @@ module four_state_tb;
         axi_read(ADDR_STATUS, read_data);
         clk_cycles(10);
 
-        expect_idle_gate(100);
+        expect_idle_gates(100);
 
         if (checked_edges == 0) begin
             $display("FAIL four-state: no edge was checked");
