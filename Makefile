@@ -97,8 +97,8 @@ layout-png-routed:
 # Own checks
 # ==========================================================================
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad hold-buffers hold-buffers-bad netlist-placed \
-        power-breakdown power-breakdown-bad
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad sram-clock-stop \
+        hold-buffers hold-buffers-bad netlist-placed power-breakdown power-breakdown-bad
 
 PDK_ROOT       ?= /opt/pdk
 CHECKS         ?= build/checks
@@ -180,6 +180,15 @@ clock-gate-bad: $(SRAM_COPY)
 	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_sram_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_sram_bad --patch tests/cases/sram_gate_open_bad.patch,^FAIL clock-gate: the clock of u_grid_store.u_grid_ram3.u_port0_gate ran)
 	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_update_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_update_bad --patch tests/cases/update_gate_open_bad.patch,^FAIL clock-gate: the clock of u_anchor_est.u_update_gate ran)
 	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_pilot_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_pilot_bad --patch tests/cases/pilot_gate_open_bad.patch,^FAIL clock-gate: the clock of u_grid_store.u_pilot_gate ran)
+
+# SRAM clock stops
+# The locked bench runs with a monitor bound into every SRAM wrapper.
+SRAM_JOBS       ?= $(THREADS)
+SRAM_CLOCK_STOP  = python3 scripts/sram_clock_stop.py --cells $(CELL_VERILOG) --sram $(SRAM_COPY) \
+                   --monitor tb/sram_clock_monitor.sv --jobs $(SRAM_JOBS)
+
+sram-clock-stop: $(SRAM_COPY)
+	$(call own_check,sram-clock-stop,$(CHECKS)/sram_clock_stop/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop)
 
 # Hold-buffer area
 HOLD_BUFFERS = HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl
