@@ -97,7 +97,7 @@ layout-png-routed:
 # Own checks
 # ==========================================================================
 
-.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad sram-clock-stop \
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad sram-clock-stop sram-clock-stop-bad \
         hold-buffers hold-buffers-bad netlist-placed power-breakdown power-breakdown-bad
 
 PDK_ROOT       ?= /opt/pdk
@@ -182,13 +182,32 @@ clock-gate-bad: $(SRAM_COPY)
 	$(call own_check_bad,clock-gate,$(CHECKS)/clock_gate_pilot_bad/check.log,$(FOUR_STATE) --work $(CHECKS)/clock_gate_pilot_bad --patch tests/cases/pilot_gate_open_bad.patch,^FAIL clock-gate: the clock of u_grid_store.u_pilot_gate ran)
 
 # SRAM clock stops
-# The locked bench runs with a monitor bound into every SRAM wrapper.
+# The locked bench runs with a monitor bound into every SRAM wrapper. A
+# port gate without its trailing edge, or one held open, changes no output
+# and passes the bench, so only the monitor can fail on it.
 SRAM_JOBS       ?= $(THREADS)
 SRAM_CLOCK_STOP  = python3 scripts/sram_clock_stop.py --cells $(CELL_VERILOG) --sram $(SRAM_COPY) \
                    --monitor tb/sram_clock_monitor.sv --jobs $(SRAM_JOBS)
+SRAM_STOP_BAD   := sram-clock-stop-bad-trailing sram-clock-stop-bad-select sram-clock-stop-bad-open
+
+.PHONY: $(SRAM_STOP_BAD)
 
 sram-clock-stop: $(SRAM_COPY)
 	$(call own_check,sram-clock-stop,$(CHECKS)/sram_clock_stop/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop)
+
+# The bad cases build side by side with one thread each, because a single
+# large file of the bench takes most of each build.
+sram-clock-stop-bad: $(SRAM_COPY)
+	@$(MAKE) --no-print-directory -j $(THREADS) -O $(SRAM_STOP_BAD) SRAM_JOBS=1
+
+sram-clock-stop-bad-trailing: $(SRAM_COPY)
+	$(call own_check_bad,sram-clock-stop,$(CHECKS)/sram_clock_stop_trailing_bad/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop_trailing_bad --patch tests/cases/sram_trailing_edge_bad.patch,^FAIL sram-clock-stop: u_[a-z0-9_.]+ port [01] clock stopped after an edge that sampled the port selected)
+
+sram-clock-stop-bad-select: $(SRAM_COPY)
+	$(call own_check_bad,sram-clock-stop,$(CHECKS)/sram_clock_stop_select_bad/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop_select_bad --patch tests/cases/sram_select_edge_bad.patch,^FAIL sram-clock-stop: u_[a-z0-9_.]+ port 0 selected edges got no port clock edge)
+
+sram-clock-stop-bad-open: $(SRAM_COPY)
+	$(call own_check_bad,sram-clock-stop,$(CHECKS)/sram_clock_stop_open_bad/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop_open_bad --patch tests/cases/sram_gate_open_bad.patch,^FAIL sram-clock-stop: u_grid_store.u_grid_ram3 port 0 gate passed edges while the port was idle)
 
 # Hold-buffer area
 HOLD_BUFFERS = HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) openroad -no_init -no_splash -exit -threads 1 scripts/hold_buffers.tcl
