@@ -183,12 +183,13 @@ clock-gate-bad: $(SRAM_COPY)
 
 # SRAM clock stops
 # The locked bench runs with a monitor bound into every SRAM wrapper. A
-# port gate without its trailing edge, or one held open, changes no output
-# and passes the bench, so only the monitor can fail on it.
+# port gate without its trailing edge or its reset term, or one held open,
+# changes no output and passes the bench, so only the monitor can fail on it.
 SRAM_JOBS       ?= $(THREADS)
 SRAM_CLOCK_STOP  = python3 scripts/sram_clock_stop.py --cells $(CELL_VERILOG) --sram $(SRAM_COPY) \
                    --monitor tb/sram_clock_monitor.sv --jobs $(SRAM_JOBS)
-SRAM_STOP_BAD   := sram-clock-stop-bad-trailing sram-clock-stop-bad-select sram-clock-stop-bad-open
+SRAM_STOP_BAD   := sram-clock-stop-bad-trailing sram-clock-stop-bad-reset sram-clock-stop-bad-select \
+                   sram-clock-stop-bad-open
 
 .PHONY: $(SRAM_STOP_BAD)
 
@@ -202,6 +203,9 @@ sram-clock-stop-bad: $(SRAM_COPY)
 
 sram-clock-stop-bad-trailing: $(SRAM_COPY)
 	$(call own_check_bad,sram-clock-stop,$(CHECKS)/sram_clock_stop_trailing_bad/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop_trailing_bad --patch tests/cases/sram_trailing_edge_bad.patch,^FAIL sram-clock-stop: u_[a-z0-9_.]+ port [01] clock stopped after an edge that sampled the port selected)
+
+sram-clock-stop-bad-reset: $(SRAM_COPY)
+	$(call own_check_bad,sram-clock-stop,$(CHECKS)/sram_clock_stop_reset_bad/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop_reset_bad --patch tests/cases/sram_reset_term_bad.patch,^FAIL sram-clock-stop: u_[a-z0-9_.]+ port [01] clock stood still before any edge sampled the port)
 
 sram-clock-stop-bad-select: $(SRAM_COPY)
 	$(call own_check_bad,sram-clock-stop,$(CHECKS)/sram_clock_stop_select_bad/check.log,$(SRAM_CLOCK_STOP) --work $(CHECKS)/sram_clock_stop_select_bad --patch tests/cases/sram_select_edge_bad.patch,^FAIL sram-clock-stop: u_[a-z0-9_.]+ port 0 selected edges got no port clock edge)
