@@ -345,7 +345,7 @@ SIDE_LOGS    := build/logs
 own-checks: final
 	@status=0; \
 	for check in check-clock-tree-final check-clock-tree-bad scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad \
-	             hold-buffers hold-buffers-bad check-floorplan check-floorplan-bad; do \
+	             sram-clock-stop sram-clock-stop-bad hold-buffers hold-buffers-bad check-floorplan check-floorplan-bad; do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "MISS $$check"; status=1; }; \
 	done; exit $$status
 

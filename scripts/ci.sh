@@ -63,6 +63,8 @@ step floorplan_bad make check-floorplan-bad
 step four_state make four-state
 step four_state_bad make four-state-bad
 step clock_gate_bad make clock-gate-bad
+step sram_clock_stop make sram-clock-stop
+step sram_clock_stop_bad make sram-clock-stop-bad
 step netlist_placed make netlist-placed PLACED_DETAIL=build/flow/3_1_place_global.odb
 step scan_shift make scan-shift NETLIST=build/checks/placed.v
 step scan_shift_bad make scan-shift-bad NETLIST=build/checks/placed.v
