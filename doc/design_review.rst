@@ -98,3 +98,31 @@ table lists them in the form of the first.
                                                                                                                                                                                base cells (1.49%) and signed off
                                                                                                                                                                                (records r14, r15, r16)
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
+
+3. Review of the Power Recovery
+===============================
+
+The clock gating of release 2.0 (SRAM port gates, register gates and hold
+repair with one corner a session) was read against the requirements and the
+kit's views of the SRAM (Liberty, LEF, Verilog model and the control logic of
+its SPICE netlist) and of the standard cells. The next table lists the two
+findings in the form of the first.
+
+.. table:: Findings on the power recovery
+
+   ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
+   No.   Failing case                                Severity  Fix                                                         Covered by                                          State
+   ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================
+   P1    A port clock gated by its select alone      high      Enable is the select of the coming edge or of the           ``make sram-clock-stop`` on the bench's workload    ``make sram-clock-stop`` passes in CI:
+         stops low after a selected edge, so the               previous edge, or the core reset. The previous-select       and reset runs, in CI, with a patch without the     11 ports over 7 bench runs, 4,229
+         macro keeps the row open on discharged                flop has no reset, so every stop follows a deselected       trailing edge that must fail it                     stops, each after a deselected edge; the
+         bitlines, and the sums RAM then writes the            edge through resets and from power-up (Slot Demodulator                                                         patch without the trailing edge fails it
+         row that port 1 has just read                         Datasheet, section 7).                                                                                          on all 11 ports
+   P2    The estimate took the sums RAM's ports to   medium    Estimate corrected to about 15.7 mW from the SRAM gates.    Power breakdown of run r17 and of the routed        r22: 2.301 mW a port, 17.0 mW on
+         run 0.4 of the workload, not 0.7, and                 Every macro gated, ``u_grid_ram3`` included. Register       release 2.0 base, by unit, group and macro port;    deselected edges; running shares of the
+         with ``u_grid_ram3`` ungated the power                gates sized from a breakdown of run r17.                    the trial tree with ``u_grid_ram3`` gated against   workload from ``make sram-clock-stop``
+         reads about 104.7 mW, over the 104 mW                                                                             3.5 ns and 0.6 ns; the power goal in both           (0.226 grid, 0.045 ``u_grid_ram3``,
+         goal                                                                                                              revisions' sign-off runs                            0.20 to 0.22 a-priori, 0.69 to 0.70
+                                                                                                                                                                               anchor and sums); tree and power goal
+                                                                                                                                                                               not yet run
+   ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

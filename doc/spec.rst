@@ -390,6 +390,25 @@ Its phase follows the chip's divider through any reset, because the block has
 no divider of its own. A ``clk`` edge is an ``aclk`` edge exactly when
 ``aclk_phase`` was sampled high at the previous ``clk`` edge.
 
+The other clock gates save power and define no clock. Each is a
+``clock_gate`` with ``test_mode`` on its test enable, so every one is open in
+shift, and no register or macro pin sees two gates in series. The gates are
+listed in the next table. An enable acts on the ``clk`` edge that follows it,
+exactly as a load enable would.
+
+.. table:: Power clock gates
+
+   ==================================  ============================================  ==========================================================
+   Gate                                Sinks                                         Enable
+   ==================================  ============================================  ==========================================================
+   ``u_pipe_gate``                     pass pipeline of ``mrc_eq``                   a pass runs, or the core is in reset (registered)
+   ``u_grid_store.u_pilot_gate``       pilot sample registers                        a pilot cell is written to the grid
+   ``u_anchor_est.u_update_gate``      anchor update datapath, anchor write          an update is pending or running (registered), or a pilot
+                                       register                                      anchor is written
+   ``u_port0_gate``, ``u_port1_gate``  ``clk0`` and ``clk1`` of each SRAM            the port's select for this edge or the previous one, or
+   in each ``sram_512x32``                                                           the core is in reset
+   ==================================  ============================================  ==========================================================
+
 6.2 Resets
 ----------
 
@@ -431,6 +450,16 @@ contents are listed in the next table.
    ``u_anchor_ram``                 anchor I and Q, ``CW`` bits each                 288          0 and 1
    ``u_sums_ram``                   residual sums of one branch, half of ``D``       288          0 and 1
    ===============================  ===============================================  ===========  ===========
+
+Each clocked port has its own clock gate in the wrapper, and the gate alone
+drives the macro's clock pin. The macro samples its select on the rising edge
+and keeps the selected row open while the clock is low, so a port clock may
+stop only after an edge at which the port was deselected. The gate therefore
+passes the edge of every access and the edge after it. The flop that holds
+the previous select has no reset, and the gate stays open while the core is
+in reset, so a reset in mid-access and power-up also end on a deselected
+edge. Read data is unknown after every rising edge, selected or not, and no
+logic uses it outside the cycle after a read.
 
 8. Timing Budget
 ================
@@ -566,17 +595,19 @@ macro clock pin within 3.5 ns at ss, with a skew of 0.6 ns or less, at every
 corner and mode. The farthest sinks are the clock pin and capture registers
 of ``u_grid_ram3`` and the decoder port registers, about 4 mm from the entry.
 The capture registers run on the free clock, so no clock gate lies on the
-far paths.
+far register paths. The port gate of ``u_grid_ram3`` stands in place of the
+leaf buffer that its clock pin had, and it is 0.05 to 0.1 ns slower at ss.
 
 A trunk of ``buf_16`` stages 1.5 mm apart runs north from the entry to the
 lower channel of the band and east along it on met3. A stage costs 0.6 to
 0.8 ns at ss because the buffer's own delay dominates, and ``buf_16`` is about
 13% faster than ``clkbuf_16`` into the same load. Taps on the trunk each serve
 a 300 um square of the core and drive one level of ``clkbuf_16`` leaf
-buffers, one for each cluster of up to 32 registers. The SRAM clock pins join
-the nearest leaf. The pipeline clock gate is copied once for each cluster of
-up to 8 gated registers, and each copy acts as its cluster's leaf. The AXI
-clock gate stays whole because the constraints name its pin. Early taps are
+buffers, one for each cluster of up to 32 registers. Each SRAM clock pin is
+driven by its port gate, which stands beside the pin and hangs on the tap in
+place of a leaf buffer. The register clock gates are copied once for each
+cluster of up to 8 gated registers, and each copy acts as its cluster's leaf.
+The AXI clock gate stays whole because the constraints name its pin. Early taps are
 padded with delay cells only where their earliest pin is more than 0.35 ns
 before the latest. The padding is chosen on placement estimates after the
 tree is built and chosen again on the global route, whose delays follow the

@@ -24,6 +24,16 @@ name = "shift"
 sdc  = ["constraints/teds_demod_shift.sdc"]
 
 # ==========================================================================
+# Power
+# ==========================================================================
+
+# Power at the sustained workload, func at tt, with the SRAM port gates and
+# the register gates in place
+[[goal]]
+figure = "power_mw"
+max    = 104.0
+
+# ==========================================================================
 # Port budgets outside the specification's modes
 # ==========================================================================
 

@@ -52,6 +52,16 @@ value  = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_ad
 max    = 0.02
 
 # ==========================================================================
+# Power
+# ==========================================================================
+
+# Power at the sustained workload, func at tt, with the SRAM port gates and
+# the register gates in place
+[[goal]]
+figure = "power_mw"
+max    = 104.0
+
+# ==========================================================================
 # Port budgets outside the specification's modes
 # ==========================================================================
 
