@@ -94,7 +94,7 @@ proc first_pad {tap} {
 # last cell again. The parasitics come from the placement or from the
 # global route, as the estimate option names.
 proc level_clock_taps {taps estimate} {
-    global clock_pad_cells skew_window tap_tolerance
+    global clock_pad_cells skew_window tap_tolerance pad_guard
     set pad_index 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^clock_pad_(\d+)$} [$inst getName] -> number]} {
@@ -129,13 +129,13 @@ proc level_clock_taps {taps estimate} {
         foreach tap $taps {
             lassign [dict get $spreads [$tap getName]] early late
             set pad [first_pad $tap]
-            if {$late > $latest + $tap_tolerance && $pad ne ""} {
+            if {$late > $latest && $pad ne ""} {
                 lappend removed [$pad getName]
                 remove_buffers [get_cells [$pad getName]]
                 continue
             }
             set shortfall [expr {$target - $early}]
-            set room [expr {$latest - $late}]
+            set room [expr {$latest - $late - $pad_guard}]
             if {$shortfall <= $tap_tolerance} continue
             set chosen ""
             dict for {cell delay} $pad_delay {

@@ -468,6 +468,11 @@ foreach iterm $sram_pins {
 # Tap levelling
 # ==========================================================================
 
+# The tree's cells stand where cts.tcl put them, over other cells, so they
+# are legalized before the taps are timed. Legalized afterwards, the taps
+# and gates moved enough to put padded taps up to 70 ps over the latest.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 set_propagated_clock [all_clocks]
 level_clock_taps $taps -placement
 
@@ -475,7 +480,6 @@ level_clock_taps $taps -placement
 # Post-tree repair
 # ==========================================================================
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again.

@@ -12,7 +12,7 @@
 set trunk_buffer     sky130_fd_sc_hd__buf_16
 set trunk_spacing    1500.0
 set tap_pitch        300.0
-set tap_fanout       512
+set tap_fanout       256
 # Leaves and gate copies are sized for the 150 ps clock-pin slew limit at
 # the typical corner, which clkbuf_8 leaves of a full cluster and copies of
 # the 4x gate with 16 registers miss.
@@ -34,6 +34,10 @@ set clock_pad_cells  {
 }
 set tap_tolerance    0.05
 set skew_window      0.35
+# A delay cell is taken only where it keeps the tap this far below the
+# latest free tap, for the drift that legalization and repair add after
+# the levelling (about 40 ps at the tree stage of the gated netlist).
+set pad_guard        0.04
 # Hold repair aims at 0.04 + 0.03 ns, beyond the ECO revision's 60 ps of
 # hold uncertainty.
 set hold_margin      0.03
