@@ -146,8 +146,9 @@ The test command, which CI runs, is:
 It runs the model self-test, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow through global placement,
 `signoff run --early` on the placed database, the floorplan check, the
-four-state run with the idle clock-gate check and the scan shift simulation
-of the placed netlist, each check with its failing bad input.
+four-state run with the idle clock-gate check, the SRAM clock-stop check
+and the scan shift simulation of the placed netlist, each check with its
+failing bad input.
 
 CI places without the placer's timing-driven passes
 (`PLACE_TIMING_DRIVEN=0`), since none of its checks judges timing on that
@@ -193,10 +194,17 @@ the clock-tree, hold-buffer and scan-shift checks on the ECO),
 
 The own checks are `make check-clock-tree` (insertion delay, skew, clock
 slew, clock-pin slew at tt and port-register arrivals per mode and corner),
-`make scan-shift`, `make four-state` (which also holds the pipeline clock
-gate closed while idle), `make hold-buffers`, `make check-floorplan` and
-`make eco-touch`, each with a `-bad` target that must fail on a broken input
-(`make clock-gate-bad` for the gate). Other targets are `make vectors`
-(regenerates tests/cases/ from the model), `make bench`, `make early` and
-`make layout-png` / `make layout-png-routed` (the pictures in runs/).
+`make scan-shift`, `make four-state` (which also holds every power clock
+gate closed while the core is idle), `make sram-clock-stop` (the locked
+testbench's workload and reset runs with a monitor on every SRAM port: each
+stop of a port clock follows an edge that sampled the port deselected, every
+selected edge is clocked and no idle edge passes), `make hold-buffers`,
+`make check-floorplan` and `make eco-touch`, each with a `-bad` target that
+must fail on a broken input (`make clock-gate-bad` for the gates).
+`make power-breakdown` splits a sign-off run's power by unit, group, SRAM
+port and register bank (`POWER_RUN`, default build/signoff/full), and fails
+where the instances do not sum to the run's figure. Other targets are
+`make vectors` (regenerates tests/cases/ from the model), `make bench`,
+`make early` and `make layout-png` / `make layout-png-routed` (the pictures
+in runs/).
 The build folder is build/, which may be a link to a cache folder.
