@@ -91,9 +91,10 @@ proc first_pad {tap} {
 # delay of the whole die. A cell is taken only where the longest delay seen
 # for it keeps the tap below the latest. Delay cells take load off the
 # trunk, which then speeds up, so a tap that has come out late loses its
-# last cell again. The parasitics come from the placement or from the
-# global route, as the estimate option names.
-proc level_clock_taps {taps estimate} {
+# last cell again, once it stands overshoot above the latest. The
+# parasitics come from the placement or from the global route, as the
+# estimate option names.
+proc level_clock_taps {taps estimate {overshoot 0.0}} {
     global clock_pad_cells skew_window tap_tolerance pad_guard
     set pad_index 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -129,7 +130,7 @@ proc level_clock_taps {taps estimate} {
         foreach tap $taps {
             lassign [dict get $spreads [$tap getName]] early late
             set pad [first_pad $tap]
-            if {$late > $latest && $pad ne ""} {
+            if {$late > $latest + $overshoot && $pad ne ""} {
                 lappend removed [$pad getName]
                 remove_buffers [get_cells [$pad getName]]
                 continue

@@ -64,7 +64,10 @@ check_placement
 # the tap arrivals much farther from their extracted values than the global
 # route does. The taps are levelled again on the routes.
 # The delay cells are legalised and routed with the repair buffers below.
-level_clock_taps [clock_taps [ord::get_db_block]] -global_routing
+# A padded tap may stand up to tap_tolerance above the latest here. Taking
+# many pads out at once loads the trunk again and slows every tap, and the
+# levelling then swings between rounds instead of settling.
+level_clock_taps [clock_taps [ord::get_db_block]] -global_routing $tap_tolerance
 
 # ==========================================================================
 # Routed timing
