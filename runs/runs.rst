@@ -59,6 +59,8 @@ parasitics in r07. Hold is at ff.
                               (no new database)                         +0.015                         467,428
    r22   --       10          power breakdown of   --        --         --        --              --   463,144     66,659
                               r20 (no database)
+   r23   97fec3e  10          global route,        -0.123    -0.9       --        38 (GR)         --   497,775     65,579
+                              gated trial
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -137,6 +139,10 @@ repeats the sign-off figures of the databases it read.
 Run r22 (record r22) splits the sign-off power of r20's base by unit,
 group, SRAM port and register bank, and builds nothing. It ran from the
 commit that adds scripts/power_breakdown.py.
+Run r23 (record r23) is the RTL of release 2.0 placed on the frozen
+outline, with the trial trees of its record and the global route of the
+one that met the cap; its Hold column is left out, since the stages still
+read hold with both corners loaded, and its area is the placed one.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed
