@@ -89,6 +89,30 @@ of ``u_grid_ram3``'s port gate and capture registers, which are the far
 sinks of the plan. The port gate of ``u_grid_ram3`` reads at that tap's
 level, so the tree absorbs it.
 
+The gate enables are timed as clock-gating checks at the ``GATE`` pin of
+each gate and of each of its copies by scripts/gate_enable_slack.tcl, one
+corner a session on the same database (placement estimates). The next
+table gives the worst of each kind in func. In shift every enable has more
+setup slack (at least +10.059 ns at ss) and the same hold slack, since the
+enables are the same paths and the shift period is 50 ns.
+
+.. table:: Gate enable slack of trial tree 3, func
+
+   ==========================================  ==========  =========  =========
+   Gates, with their copies                    Setup ss    Hold ss    Hold ff
+   ==========================================  ==========  =========  =========
+   grid RAM port gates (four)                  +1.261 ns   +1.448 ns  +0.468 ns
+   a-priori RAM port gates (three)             +4.392 ns   +1.595 ns  +0.538 ns
+   anchor and sums RAM port gates (four)       +4.907 ns   +1.115 ns  +0.341 ns
+   ``u_pilot_gate``, 6 copies                  +3.150 ns   +2.180 ns  +0.718 ns
+   ``u_update_gate``, 55 copies                +7.311 ns   +1.851 ns  +0.636 ns
+   ``u_pipe_gate``, 188 copies                 +7.291 ns   +1.226 ns  +0.408 ns
+   ==========================================  ==========  =========  =========
+
+The grid RAM gates have the least setup slack, since their select is
+decoded from the cell index in the cycle before the access, as the
+macro's own ``csb0`` is.
+
 4. Global Route
 ===============
 
