@@ -64,6 +64,34 @@ d76134b.
 
 ## Status
 
+**Release 2.0** (power recovery) is in progress and **not signed off**, so
+release 1.1 remains the signed release, and the table above and the
+Integration Datasheet describe release 1.1. Release 2.0 gates the clock of
+every SRAM port and of the anchor update and pilot sample registers, to
+bring the workload's power from 118.33 mW to at most 104.0 mW (a goal in
+both sign-off configurations), and repairs hold with one corner loaded a
+session. Done so far:
+- the power breakdown of release 1.1 by unit, group, SRAM port and
+  register bank (record r22)
+- the RTL: a clock gate on each of the eleven SRAM ports, enabled by the
+  select of the coming or previous edge or the core reset, and the
+  `u_update_gate` and `u_pilot_gate` register gates; the sign-off bench,
+  coverage and mutants pass (29 of 30 mutants caught)
+- the SRAM clock-stop check and the idle check of every power gate, each
+  failing on its bad patches (Design Review, finding P1)
+- the outline frozen at release 1.1's, the trial tree at placement within
+  3.5 ns and 0.6 ns at every corner and mode (3.482 ns, 0.473 ns at ss),
+  gate enable timing, and the global route (record r23)
+
+Open for release 2.0: hold repair with one corner a session, the routed
+base and its sign-off with the power figure, the ECO revision on the new
+base, and the release run. On the gated RTL the sign-off coverage reads
+99.6% of lines and 99.2% of branches (100% and 99.7% before): the
+branches that clamp a new anchor at its negative limit (rtl/anchor_est.sv,
+lines 819, 820, 824 and 825) were reached only by the update datapath
+computing on every cycle's sums, which the update gate now stops, and no
+update of the bench's vectors reaches that limit.
+
 **Release 1.1** is commit 320d48d, and both of its revisions are **signed
 off**. Run r20, `make signoff THREADS=8 SIDE_THREADS=7 GDS_THREADS=15` on a
 clean checkout of that commit with an empty build folder, built both
