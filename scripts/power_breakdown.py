@@ -72,7 +72,7 @@ try:
 except (ValueError, KeyError) as error:
     fail(f"{args.report} is not a sign-off report ({error})")
 needed = ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-          "macro_power_mw", "workload_ns", "period_clk_ns")
+          "macro_power_mw", "workload_ns")
 missing = [key for key in needed if not isinstance(figures.get(key), (int, float))]
 if missing:
     fail(f"{args.report} has no figure {', '.join(missing)}")
@@ -153,9 +153,17 @@ def pin_activity(inst_name, pin):
     return activity[key]
 
 
+# A run of the power check alone reports no period, so the clock period
+# comes from the clk port's own activity, two transitions a cycle.
 clk_density = activity["clk"][0]
+if clk_density <= 0.0:
+    fail(f"{args.activity} gives the clk port no transitions")
 clk_edges = clk_density / 2
-workload_cycles = figures["workload_ns"] / figures["period_clk_ns"]
+clk_period_ns = 1e9 / clk_edges
+if isinstance(figures.get("period_clk_ns"), (int, float)) and \
+        abs(figures["period_clk_ns"] - clk_period_ns) > 0.01 * figures["period_clk_ns"]:
+    fail(f"{args.report} gives clk a period of {figures['period_clk_ns']} ns, its activity {clk_period_ns:.3f} ns")
+workload_cycles = figures["workload_ns"] / clk_period_ns
 
 
 # ==========================================================================
@@ -524,7 +532,7 @@ report.append(table(["input", "file"], [
     ["SRAM Liberty", args.liberty],
 ]))
 report.append(f"\nThe workload lasts {figures['workload_ns']:.0f} ns, which is {workload_cycles:.1f} cycles of clk at "
-              f"{figures['period_clk_ns']:g} ns. The clk port toggles {clk_density:.6g} times a second, "
+              f"{clk_period_ns:.3f} ns. The clk port toggles {clk_density:.6g} times a second, "
               f"so a flop on the free clock sees {clk_edges:.6g} rising edges a second.\n")
 
 # Power by unit
