@@ -333,8 +333,12 @@ def clock_source(net):
         if prefix in units.CLOCK_GATES:
             source = prefix
             break
+        # The tree stage copies a gate for each cluster as NAME_clone_N, and
+        # the route repair stage splits a copy as NAME_split: all count as
+        # the gate itself.
         if CLOCK_GATE_MASTER.search(inst.getMaster().getName()):
-            source = unescape(inst.getName())
+            source = re.sub(r"(_clone_[0-9]+)?(_split)*$", "", unescape(inst.getName()))
+            source = re.sub(r"\.u_cell$", "", source)
             break
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
         if len(inputs) != 1:
