@@ -119,10 +119,13 @@ findings in the form of the first.
          bitlines, and the sums RAM then writes the            edge through resets and from power-up (Slot Demodulator                                                         patch without the trailing edge fails it
          row that port 1 has just read                         Datasheet, section 7).                                                                                          on all 11 ports
    P2    The estimate took the sums RAM's ports to   medium    Estimate corrected to about 15.7 mW from the SRAM gates.    Power breakdown of run r17 and of the routed        r22: 2.301 mW a port, 17.0 mW on
-         run 0.4 of the workload, not 0.7, and                 Every macro gated, ``u_grid_ram3`` included. Register       release 2.0 base, by unit, group and macro port;    deselected edges; running shares of the
-         with ``u_grid_ram3`` ungated the power                gates sized from a breakdown of run r17.                    the trial tree with ``u_grid_ram3`` gated against   workload from ``make sram-clock-stop``
-         reads about 104.7 mW, over the 104 mW                                                                             3.5 ns and 0.6 ns; the power goal in both           (0.226 grid, 0.045 ``u_grid_ram3``,
-         goal                                                                                                              revisions' sign-off runs                            0.20 to 0.22 a-priori, 0.69 to 0.70
-                                                                                                                                                                               anchor and sums); tree and power goal
+         run 0.4 of the workload, not 0.7, and                 Every macro gated, ``u_grid_ram3`` included. Register       release 2.0 base, by unit, group and macro port;    deselected edges. r23: trial tree with
+         with ``u_grid_ram3`` ungated the power                gates sized from a breakdown of run r17.                    the trial tree with ``u_grid_ram3`` gated against   ``u_grid_ram3`` gated, 3.482 ns and
+         reads about 104.7 mW, over the 104 mW                                                                             3.5 ns and 0.6 ns; the power goal in both           0.473 ns at ss. r24: 100.64 mW after the
+         goal                                                                                                              revisions' sign-off runs                            detailed route (SRAM ports 25.32 to
+                                                                                                                                                                               9.55 mW); the routed tree missed by
+                                                                                                                                                                               59 ps, and the route repair stage now
+                                                                                                                                                                               trims its delay cells (not yet run to
+                                                                                                                                                                               its end). Sign-off of both revisions
                                                                                                                                                                                not yet run
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

@@ -61,6 +61,8 @@ parasitics in r07. Hold is at ff.
                               r20 (no database)
    r23   97fec3e  10          global route,        -0.123    -0.9       --        38 (GR)         --   497,775     65,579
                               gated trial
+   r24   58b1a7f  10          detailed route,      --        --         --        38 (GR)         0    --          65,579
+                              gated, power read
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -143,6 +145,9 @@ Run r23 (record r23) is the RTL of release 2.0 placed on the frozen
 outline, with the trial trees of its record and the global route of the
 one that met the cap; its Hold column is left out, since the stages still
 read hold with both corners loaded, and its area is the placed one.
+Run r24 (record r24) is r23 through the detailed route, where the sign-off
+power check alone read 100.64 mW and the routed tree was read on extracted
+wires; its DRC column is the router's count.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed
