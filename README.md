@@ -82,10 +82,15 @@ session. Done so far:
 - the outline frozen at release 1.1's, the trial tree at placement within
   3.5 ns and 0.6 ns at every corner and mode (3.482 ns, 0.473 ns at ss),
   gate enable timing, and the global route (record r23)
+- the power of the gated base after its detailed route: 100.64 mW against
+  the goal of 104.0 mW, from the sign-off command's power check alone
+  (record r24, an estimate, as every power figure here)
 
-Open for release 2.0: hold repair with one corner a session, the routed
-base and its sign-off with the power figure, the ECO revision on the new
-base, and the release run. On the gated RTL the sign-off coverage reads
+Open for release 2.0: the routed tree, which read 3.559 ns and 0.655 ns
+of skew at ss after the detailed route (record r24), with the route repair
+stage's trim of late delay cells not yet run to its end; hold repair with
+one corner a session; the full base and its sign-off; the ECO revision on
+the new base; and the release run. On the gated RTL the sign-off coverage reads
 99.6% of lines and 99.2% of branches (100% and 99.7% before): the
 branches that clamp a new anchor at its negative limit (rtl/anchor_est.sv,
 lines 819, 820, 824 and 825) were reached only by the update datapath
