@@ -8,7 +8,7 @@ FLOW        := $(MAKE) -C flow THREADS=$(THREADS)
 PLACED      := build/flow/3_1_place_global.odb
 
 .PHONY: all model-check vectors doppler bench mutants function synth floorplan place_global place \
-        cts route final gds check-clock-tree check-clock-tree-final check-clock-tree-bad \
+        cts route final gds check-clock-tree check-clock-tree-final check-clock-tree-bad check-clock-tree-wires-bad \
         early check-floorplan check-floorplan-bad ci clean layout-png signoff signoff-report own-checks \
         views view-gds view-lef view-lib view-netlist view-spef view-sdc
 
@@ -45,7 +45,8 @@ function:
 # Flow stages
 # ==========================================================================
 
-synth floorplan place cts route final gds check-clock-tree check-clock-tree-final check-clock-tree-bad:
+synth floorplan place cts route final gds check-clock-tree check-clock-tree-final check-clock-tree-bad \
+  check-clock-tree-wires-bad:
 	$(FLOW) $@
 
 place_global:
@@ -344,7 +345,7 @@ GDS_THREADS  ?= $(THREADS)
 SIDE_LOGS    := build/logs
 own-checks: final
 	@status=0; \
-	for check in check-clock-tree-final check-clock-tree-bad scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad \
+	for check in check-clock-tree-final check-clock-tree-bad check-clock-tree-wires-bad scan-shift scan-shift-bad four-state four-state-bad clock-gate-bad \
 	             sram-clock-stop sram-clock-stop-bad hold-buffers hold-buffers-bad check-floorplan check-floorplan-bad; do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "MISS $$check"; status=1; }; \
 	done; exit $$status

@@ -74,6 +74,23 @@ if {[$clock_net getWire] ne "NULL"} {
     read_spef -corner $corner $spef
     file delete $spef
     set parasitics extracted
+
+    # A SPEF net named after a cell is not read back (STA-1650), and a
+    # clock net without its wires reads the tree far too fast. The drivers
+    # that the SPEF left bare are kept for the tree walk below.
+    tee -quiet -variable annotation "report_parasitic_annotation -report_unannotated"
+    set bare_drivers {}
+    set counted 0
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line]} {
+            incr counted
+        } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+            dict set bare_drivers [string map {\\ {}} $driver] 1
+        }
+    }
+    if {$counted != 2} {
+        fail "parasitics: the annotation report of $database was not read"
+    }
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
@@ -113,6 +130,18 @@ while {[llength $pending]} {
 }
 if {![llength $sinks]} {
     fail "sinks: no register or SRAM clock pin is reached from the clk port"
+}
+
+if {$parasitics eq "extracted"} {
+    set bare {}
+    foreach pin $tree_pins {
+        if {[dict exists $bare_drivers [string map {\\ {}} $pin]]} {
+            lappend bare $pin
+        }
+    }
+    if {[llength $bare]} {
+        fail "parasitics: [llength $bare] clock tree drivers have no extracted wire, e.g. [lrange $bare 0 2]"
+    }
 }
 
 # Arrivals exist once timing has been updated.

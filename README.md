@@ -226,7 +226,9 @@ the clock-tree, hold-buffer and scan-shift checks on the ECO),
 `make eco-views` and `make signoff-eco` (signoff/teds_demod_eco.toml).
 
 The own checks are `make check-clock-tree` (insertion delay, skew, clock
-slew, clock-pin slew at tt and port-register arrivals per mode and corner),
+slew, clock-pin slew at tt and port-register arrivals per mode and corner,
+failing where an extracted clock net was not read back, which
+`make check-clock-tree-wires-bad` plants on the final database),
 `make scan-shift`, `make four-state` (which also holds every power clock
 gate closed while the core is idle), `make sram-clock-stop` (the locked
 testbench's workload and reset runs with a monitor on every SRAM port: each
