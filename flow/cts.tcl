@@ -4,7 +4,9 @@
 
 source flow/load.tcl
 source flow/clock_level.tcl
-load_stage 3_3_place_detail
+source flow/route_procs.tcl
+source flow/hold_procs.tcl
+load_corner_stage 3_3_place_detail ss
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -491,40 +493,56 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+detailed_placement
+estimate_parasitics -placement
 
-# Hold is repaired with the scan controls free, so that shift paths get
-# their buffers too. Hold does not depend on the period.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+# Hold is repaired at ff alone (hold_procs.tcl), with the scan controls
+# free, so that shift paths get their buffers too. Hold does not depend on
+# the period.
+set setup [dict create setup_before [setup_reading] setup_changed -]
+write_db $build/4_1_cts_before_hold.odb
+set hold [repair_hold_at_ff $build/4_1_cts_before_hold.odb $build/reports/cts_hold \
+    [dict create mode func parasitics placement margin $hold_margin free_scan 1]]
 
 detailed_placement
+estimate_parasitics -placement
+dict set setup setup_after_hold [setup_reading]
+if {[setup_worse [dict get $setup setup_before] [dict get $setup setup_after_hold]]} {
+    set cells [cell_record $block]
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    detailed_placement
+    dict set setup setup_changed [cells_changed $block $cells]
+}
 check_placement
 global_connect
 
 estimate_parasitics -placement
 check_constraints
+dict set setup setup_after [setup_reading]
 
 # ==========================================================================
 # Report
 # ==========================================================================
 
+# The hold session's reading at ff and its worst paths follow those at ss.
 set report $build/reports/cts.rpt
 file mkdir [file dirname $report]
 set out [open $report w]
-puts $out [format "setup WNS ss      %8.3f ns" [sta::worst_slack -scene ss -max]]
-puts $out [format "setup TNS ss      %8.1f ns" [sta::total_negative_slack -scene ss -max]]
-puts $out [format "hold WNS ss       %8.3f ns" [sta::worst_slack -scene ss -min]]
-puts $out [format "hold WNS ff       %8.3f ns" [sta::worst_slack -scene ff -min]]
-puts $out [format "hold TNS ff       %8.3f ns" [sta::total_negative_slack -scene ff -min]]
+puts $out [hold_repair_lines [keep_hold_figures 4_1_cts $hold $setup]]
+puts $out [format "hold WNS ss              %12.3f" [sta::worst_slack -min]]
 close $out
 puts [exec cat $report]
 
-report_clock_latency -scenes ss >> $report
-report_clock_latency -scenes ff >> $report
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
-report_checks -scenes ss -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
-report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
+report_clock_latency >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set out [open $report a]
+puts $out [exec cat $build/reports/cts_hold.rpt]
+close $out
 
 save_stage 4_1_cts
