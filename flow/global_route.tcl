@@ -4,7 +4,9 @@
 
 source flow/load.tcl
 source flow/clock_level.tcl
-load_stage 4_1_cts
+source flow/route_procs.tcl
+source flow/hold_procs.tcl
+load_corner_stage 4_1_cts ss
 
 set ::clock_tree_built 1
 read_constraints
@@ -76,35 +78,65 @@ repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
 
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-
 # Repair buffers are legalised and their nets routed again.
 global_route -start_incremental
 detailed_placement
 route_without_overflow -end_incremental -verbose \
     -congestion_report_file $build/reports/congestion_repair.rpt
 check_placement
-
 estimate_parasitics -global_routing
+
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+# Hold is repaired at ff alone (hold_procs.tcl) on these routes, which the
+# hold session reads from the router's segments file, so that it times the
+# same wires.
+set setup [dict create setup_before [setup_reading] setup_changed -]
+write_db $build/5_1_global_route_before_hold.odb
+grt::write_segments $build/5_1_global_route_before_hold.segments
+global_route -start_incremental
+set hold [repair_hold_at_ff $build/5_1_global_route_before_hold.odb $build/reports/global_route_hold \
+    [dict create mode func parasitics global_routing routes $build/5_1_global_route_before_hold.segments \
+        margin $hold_margin free_scan 1]]
+detailed_placement
+route_without_overflow -end_incremental -verbose \
+    -congestion_report_file $build/reports/congestion_hold.rpt
+check_placement
+estimate_parasitics -global_routing
+
+dict set setup setup_after_hold [setup_reading]
+if {[setup_worse [dict get $setup setup_before] [dict get $setup setup_after_hold]]} {
+    set block [ord::get_db_block]
+    set cells [cell_record $block]
+    repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
+    global_route -start_incremental
+    detailed_placement
+    route_without_overflow -end_incremental -verbose \
+        -congestion_report_file $build/reports/congestion_setup.rpt
+    check_placement
+    estimate_parasitics -global_routing
+    dict set setup setup_changed [cells_changed $block $cells]
+}
 check_constraints
+dict set setup setup_after [setup_reading]
 
 # ==========================================================================
 # Report
 # ==========================================================================
 
+# The hold session's reading at ff and its worst paths follow those at ss.
 set report $build/reports/global_route.rpt
 set out [open $report w]
-puts $out [format "setup WNS ss      %8.3f ns" [sta::worst_slack -scene ss -max]]
-puts $out [format "setup TNS ss      %8.1f ns" [sta::total_negative_slack -scene ss -max]]
-puts $out [format "hold WNS ff       %8.3f ns" [sta::worst_slack -scene ff -min]]
-puts $out [format "hold TNS ff       %8.3f ns" [sta::total_negative_slack -scene ff -min]]
+puts $out [hold_repair_lines [keep_hold_figures 5_1_global_route $hold $setup]]
 close $out
 puts [exec cat $report]
 
-report_checks -scenes ss -path_delay max -group_path_count 10 -format end >> $report
-report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set out [open $report a]
+puts $out [exec cat $build/reports/global_route_hold.rpt]
+close $out
 
 save_stage 5_1_global_route

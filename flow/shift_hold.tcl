@@ -3,18 +3,21 @@
 # ==========================================================================
 
 source flow/load.tcl
+source flow/route_procs.tcl
+source flow/hold_procs.tcl
 
 # The earlier stages repair hold with the func constraints and the scan
 # controls free. In shift mode the AXI inputs count from the mean arrival
 # at the clk registers, and the AXI registers, behind the aclk gate, are
 # clocked later than that mean, which can leave hold short there at ff.
-# The shift constraints cannot replace the func ones in one session, so
-# this stage is a session of its own.
-read_views
+# The shift constraints cannot replace the func ones in one session, so the
+# hold session reads them alone. This session judges setup in func at ss,
+# where a hold buffer on a shared path costs the most.
+read_corner_views ss
 read_db $build/5_1_global_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints constraints/teds_demod_shift.sdc
+read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustment {
@@ -25,22 +28,39 @@ foreach {layer adjustment} $route_adjustment {
 # Repair
 # ==========================================================================
 
-estimate_parasitics -global_routing
-set before [list [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min] \
-    [sta::endpoint_violation_count min] [sta::worst_slack -scene ss -max]]
-
+# The routes are the global route stage's, read from the database's guides,
+# and the hold session reads them from the router's segments file.
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -global_routing
+set setup [dict create setup_before [setup_reading] setup_changed -]
+file mkdir $build/reports
+grt::write_segments $build/5_1_shift_hold_before_hold.segments
+set hold [repair_hold_at_ff $build/5_1_global_route.odb $build/reports/shift_hold_hold \
+    [dict create mode shift parasitics global_routing routes $build/5_1_shift_hold_before_hold.segments \
+        margin $hold_margin free_scan 0]]
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 if {[catch {tee -variable messages "global_route -end_incremental -allow_congestion -verbose"} error]} {
     fail "global route: $error"
 }
 check_placement
-
 estimate_parasitics -global_routing
-set after [list [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -min] \
-    [sta::endpoint_violation_count min] [sta::worst_slack -scene ss -max]]
+
+dict set setup setup_after_hold [setup_reading]
+if {[setup_worse [dict get $setup setup_before] [dict get $setup setup_after_hold]]} {
+    set cells [cell_record $block]
+    repair_timing -setup -setup_margin $route_setup_margin -max_passes $repair_passes
+    global_route -start_incremental
+    detailed_placement
+    if {[catch {tee -variable messages "global_route -end_incremental -allow_congestion -verbose"} error]} {
+        fail "global route: $error"
+    }
+    check_placement
+    estimate_parasitics -global_routing
+    dict set setup setup_changed [cells_changed $block $cells]
+}
+dict set setup setup_after [setup_reading]
 
 # ==========================================================================
 # Report
@@ -48,13 +68,9 @@ set after [list [sta::worst_slack -scene ss -min] [sta::worst_slack -scene ff -m
 
 set report $build/reports/shift_hold.rpt
 set out [open $report w]
-puts $out [format "%-26s %9s %9s" "shift mode" before after]
-foreach label {"hold WNS ss (ns)" "hold WNS ff (ns)" "hold endpoints" "setup WNS ss (ns)"} old $before new $after {
-    set style [expr {[string match *WNS* $label] ? "%9.3f" : "%9d"}]
-    puts $out [format "%-26s $style $style" $label $old $new]
-}
+puts $out [hold_repair_lines [keep_hold_figures 5_1_shift_hold $hold $setup]]
+puts $out [exec cat $build/reports/shift_hold_hold.rpt]
 close $out
 puts [exec cat $report]
-report_checks -scenes ff -path_delay min -group_path_count 5 -format end >> $report
 
 save_stage 5_1_shift_hold
