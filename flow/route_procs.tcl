@@ -264,7 +264,8 @@ proc rename_nets_apart {block} {
 }
 
 # Extracts each corner with its rules to prefix_CORNER.spef and reads the
-# files back. The timer sees extract_parasitics only through a SPEF.
+# files of the corners that the session has loaded. The timer sees
+# extract_parasitics only through a SPEF.
 proc read_extracted {prefix} {
     rename_nets_apart [ord::get_db_block]
     if {![info exists ::extraction_corner]} {
@@ -280,6 +281,8 @@ proc read_extracted {prefix} {
         }
     }
     foreach corner [dict keys $::extraction_rules] {
-        read_spef -corner $corner ${prefix}_$corner.spef
+        if {[sta::find_scene $corner] ne "NULL"} {
+            read_spef -corner $corner ${prefix}_$corner.spef
+        }
     }
 }

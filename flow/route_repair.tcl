@@ -4,7 +4,8 @@
 
 source flow/load.tcl
 source flow/route_procs.tcl
-load_stage 5_2_detail_route
+source flow/hold_procs.tcl
+load_corner_stage 5_2_detail_route ss
 
 set ::clock_tree_built 1
 read_constraints
@@ -19,14 +20,14 @@ file mkdir $build/reports
 
 # Repair works on the extracted wires. Nets that it changes are estimated
 # from their placement until the finish stage extracts them again (below,
-# after the clock gate copies are split).
+# after the clock gate copies are split). The session loads ss alone, and
+# hold is repaired at ff alone in a session of its own (hold_procs.tcl),
+# since with both corners loaded the generated AXI clock takes the slow
+# corner's source latency at ff too. Both corners are extracted here.
 read_extracted $build/reports/route_repair_before
 
 set cells_before [cell_record $block]
 
-# Setup at ss only: with both corners in one session the generated AXI
-# clock takes the slow corner's source latency at ff too, so hold at ff is
-# read by the finish stage, one corner a session.
 proc figures {} {
     return [list [sta::worst_slack -scene ss -max] [sta::total_negative_slack -scene ss -max] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -104,16 +105,13 @@ foreach line $split_gates {
 }
 
 # Every net is estimated from its placement and the SPEF then replaces the
-# estimate on each net it holds. Without an estimate the resizer times a
-# net that it changes on pin loads alone (EST-0027), which can leave its own
-# wire buffers far over the slew limit after the route. The estimate
-# follows the split, since the estimator stops on nets made in the
-# database after it (EST-0104).
+# estimate on each net whose pins it holds, which leaves the split nets
+# estimated. Without an estimate the resizer times a net that it changes on
+# pin loads alone (EST-0027), which can leave its own wire buffers far over
+# the slew limit after the route. The estimate follows the split, since the
+# estimator stops on nets made in the database after it (EST-0104).
 estimate_parasitics -placement
-foreach corner [dict keys $extraction_rules] {
-    read_spef -corner $corner $build/reports/route_repair_before_$corner.spef
-}
-
+read_spef_unchanged ss $build/reports/route_repair_before_ss.spef $build/reports/route_repair_kept_ss.spef
 
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin
@@ -124,9 +122,31 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 set route_repair_setup_margin 0.2
 repair_timing -setup -setup_margin $route_repair_setup_margin -max_passes $repair_passes
 
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+# The hold session reads the ff extraction of the nets that kept their
+# pins and estimates the others. This session times ss in the same way
+# before and after it, so that the two setup readings differ only by the
+# hold session's changes.
+estimate_parasitics -placement
+read_spef_unchanged ss $build/reports/route_repair_before_ss.spef $build/reports/route_repair_kept_ss.spef
+set setup [dict create setup_before [setup_reading] setup_changed -]
+write_db $build/5_3_route_repair_before_hold.odb
+set hold [repair_hold_at_ff $build/5_3_route_repair_before_hold.odb $build/reports/route_repair_hold \
+    [dict create mode func parasitics extracted spef $build/reports/route_repair_before_ff.spef \
+        margin $hold_margin free_scan 1]]
+estimate_parasitics -placement
+read_spef_unchanged ss $build/reports/route_repair_before_ss.spef $build/reports/route_repair_kept_ss.spef
+
+dict set setup setup_after_hold [setup_reading]
+if {[setup_worse [dict get $setup setup_before] [dict get $setup setup_after_hold]]} {
+    set cells [cell_record $block]
+    repair_timing -setup -setup_margin $route_repair_setup_margin -max_passes $repair_passes
+    dict set setup setup_changed [cells_changed $block $cells]
+}
+dict set setup setup_after [setup_reading]
 
 # ==========================================================================
 # Antennas
@@ -195,6 +215,8 @@ puts $out "cells touched     $touched_cells"
 puts $out "DRC markers       $markers"
 puts $out "antenna nets      $antenna_before before repair, $antenna_rerouted after the route, $antenna_nets after the routed rounds"
 puts $out "diodes added      $diodes_added before the route, $diodes_routed on the new wires"
+puts $out [hold_repair_lines [keep_hold_figures 5_3_route_repair $hold $setup]]
+puts $out [exec cat $build/reports/route_repair_hold.rpt]
 close $out
 puts [exec cat $build/reports/route_repair.rpt]
 
