@@ -9,6 +9,7 @@
 # the base's limits (ECO_LIMITS base).
 
 source flow/eco_load.tcl
+source flow/hold_procs.tcl
 
 set base_database [expr {[info exists ::env(BASE_DATABASE)] ? $::env(BASE_DATABASE) : "$build/final.odb"}]
 set eco_build     [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
@@ -21,16 +22,18 @@ file mkdir $eco_build/reports
 if {![file exists $base_database]} {
     fail "no base database $base_database"
 }
-set block [load_eco_database $base_database]
-
-# Repair works on the base's extracted parasitics.
+# Repair works on the base's extracted parasitics. This session loads ss
+# alone, and hold is repaired at ff alone in a session of its own
+# (hold_procs.tcl), since with both corners loaded the generated AXI clock
+# takes the slow corner's source latency at ff too.
+set block [load_eco_database $base_database ss]
+set spef [file rootname $base_database]
 foreach corner [dict keys $extraction_rules] {
-    set spef [file rootname $base_database]_$corner.spef
-    if {![file exists $spef]} {
-        fail "no parasitics $spef beside the base database"
+    if {![file exists ${spef}_$corner.spef]} {
+        fail "no parasitics ${spef}_$corner.spef beside the base database"
     }
-    read_spef -corner $corner $spef
 }
+read_spef -corner ss ${spef}_ss.spef
 
 set base_cells [cell_record $block]
 
@@ -89,9 +92,7 @@ puts "fill and [llength $decaps] decaps removed"
 # timed on pin loads alone (EST-0027). The estimate follows the removal of
 # the fill, since the estimator stops on cells removed after it (EST-0104).
 estimate_parasitics -placement
-foreach corner [dict keys $extraction_rules] {
-    read_spef -corner $corner [file rootname $base_database]_$corner.spef
-}
+read_spef -corner ss ${spef}_ss.spef
 
 # ==========================================================================
 # Transition
@@ -312,35 +313,55 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # Hold
 # ==========================================================================
 
-# Hold is repaired at both corners with setup held at the slow one. With
-# both loaded, aclk takes the slow corner's latency up to its gate at the
-# fast corner too, so a few AXI endpoints get buffers that sign-off, which
-# times one corner a session, would not ask for.
-set eco_hold_margin 0.01
-repair_timing -hold -hold_margin $eco_hold_margin
-
+# Hold is repaired at ff alone, on the base's ff extraction of the nets
+# that kept their pins and an estimate of the others. This session times
+# ss in the same way before and after it, so that the two setup readings
+# differ only by the hold session's changes. The clock nets stay closed to
+# repair through the database.
+#
 # repair_timing can leave a few endpoints failing. Each of those with
 # setup room at ss for one more delay cell gets it, named as the repair
-# names its buffers, so that the hold-buffer check counts it.
+# names its buffers, so that the hold-buffer check counts it. The room is
+# read here before the hold session, for every endpoint with less setup
+# slack at ss than the rounds can take.
+set eco_hold_margin 0.01
 set hold_cell       sky130_fd_sc_hd__dlygate4sd3_1
 set hold_setup_room 1.5
 set hold_rounds     3
-for {set round 1} {$round <= $hold_rounds} {incr round} {
-    set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
-        -endpoint_path_count 1] {get_property $path_end endpoint}]
-    set pins {}
-    foreach pin $endpoints {
-        if {[string first / [get_full_name $pin]] < 0} continue
-        if {[get_property $pin slack_max] < $hold_setup_room} continue
-        lappend pins $pin
-    }
-    if {![llength $pins]} break
-    foreach pin $pins {
-        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name hold -net_name hold_net
-    }
-    puts "hold round $round: [llength $pins] delay cells"
+estimate_parasitics -placement
+read_spef_unchanged ss ${spef}_ss.spef $eco_build/reports/${eco_name}_kept_ss.spef
+set room_file $eco_build/reports/${eco_name}_setup_room.txt
+set out [open $room_file w]
+puts $out "# Setup slack at ss of the endpoints under [expr {$hold_rounds * $hold_setup_room}] ns, from flow/eco.tcl"
+foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$hold_rounds * $hold_setup_room}] \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $out [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
 }
+close $out
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+set setup [dict create setup_before [setup_reading] setup_changed -]
+
+write_db $eco_build/${eco_name}_before_hold.odb
+set hold [repair_hold_at_ff $eco_build/${eco_name}_before_hold.odb $eco_build/reports/${eco_name}_hold \
+    [dict create mode func parasitics extracted spef ${spef}_ff.spef margin $eco_hold_margin free_scan 1 \
+        delay_cell $hold_cell setup_room $hold_setup_room rounds $hold_rounds room_file $room_file]]
+estimate_parasitics -placement
+read_spef_unchanged ss ${spef}_ss.spef $eco_build/reports/${eco_name}_kept_ss.spef
+
+dict set setup setup_after_hold [setup_reading]
+if {[setup_worse [dict get $setup setup_before] [dict get $setup setup_after_hold]]} {
+    set cells [cell_record $block]
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+    dict set setup setup_changed [cells_changed $block $cells]
+}
+dict set setup setup_after [setup_reading]
+
+set lines [hold_repair_lines [keep_hold_figures $eco_name $hold $setup]]
+puts $lines
+set out [open $eco_build/reports/${eco_name}_repair.rpt w]
+puts $out $lines
+puts $out [exec cat $eco_build/reports/${eco_name}_hold.rpt]
+close $out
 
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0

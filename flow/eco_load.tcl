@@ -18,10 +18,15 @@ if {$eco_limits ni {reliability base}} {
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 
 # Reads a database with the limits of the ECO, read by both modes' SDC,
-# and propagated clocks. Returns the block.
-proc load_eco_database {database} {
+# and propagated clocks, with both corners' views or the one named.
+# Returns the block.
+proc load_eco_database {database {corner ""}} {
     global signal_layers clock_layers
-    read_views
+    if {$corner eq ""} {
+        read_views
+    } else {
+        read_corner_views $corner
+    }
     read_db $database
     if {$::eco_limits eq "reliability"} {
         set ::HOLD_UNCERTAINTY 0.06

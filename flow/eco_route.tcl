@@ -7,6 +7,7 @@
 # eco_load.tcl).
 
 source flow/eco_load.tcl
+source flow/hold_procs.tcl
 
 set eco_build [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
 foreach file [list ${eco_name}_repaired.odb ${eco_name}_guides.txt ${eco_name}_before.txt] {
@@ -15,6 +16,10 @@ foreach file [list ${eco_name}_repaired.odb ${eco_name}_guides.txt ${eco_name}_b
     }
 }
 set block [load_eco_database $eco_build/${eco_name}_repaired.odb]
+set hold_figures [odb::dbStringProperty_find $block "hold repair $eco_name"]
+if {$hold_figures eq "NULL"} {
+    fail "${eco_name}_repaired.odb holds no figures of its hold repair"
+}
 
 set in [open $eco_build/${eco_name}_before.txt]
 while {[gets $in line] >= 0} {
@@ -123,6 +128,8 @@ dict for {key figures} $after {
 puts $out [format "%-22s %10d" "repaired cells" $touched_cells]
 puts $out [format "%-22s %10d" "DRC markers" $markers]
 puts $out [format "%-22s %10d" "antenna nets" $antenna_nets]
+puts $out "\nRepair stage, before the route"
+puts $out [hold_repair_lines [$hold_figures getValue]]
 close $out
 puts [exec cat $report]
 
