@@ -124,8 +124,6 @@ findings in the form of the first.
          reads about 104.7 mW, over the 104 mW                                                                             3.5 ns and 0.6 ns; the power goal in both           0.473 ns at ss. r24: 100.64 mW after the
          goal                                                                                                              revisions' sign-off runs                            detailed route (SRAM ports 25.32 to
                                                                                                                                                                                9.55 mW); the routed tree missed by
-                                                                                                                                                                               59 ps, and the route repair stage now
-                                                                                                                                                                               trims its delay cells (not yet run to
-                                                                                                                                                                               its end). Sign-off of both revisions
-                                                                                                                                                                               not yet run
+                                                                                                                                                                               59 ps (open). Sign-off of both
+                                                                                                                                                                               revisions not yet run
    ====  ==========================================  ========  ==========================================================  ==================================================  ==========================================

@@ -5,8 +5,6 @@
 source flow/load.tcl
 source flow/route_procs.tcl
 source flow/hold_procs.tcl
-source flow/clock_level.tcl
-source flow/clock_trim.tcl
 load_corner_stage 5_2_detail_route ss
 
 set ::clock_tree_built 1
@@ -44,13 +42,6 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-# ==========================================================================
-# Clock pads
-# ==========================================================================
-
-set pad_trim [trim_clock_pads [clock_taps $block]]
-puts [join $pad_trim "\n"]
 
 # ==========================================================================
 # Clock gate copies
@@ -226,7 +217,6 @@ foreach label {"setup WNS ss ns" "setup TNS ss ns" "slew pins" "capacitance pins
     set style [expr {[string match "* ns" $label] ? "%10.3f" : "%10d"}]
     puts $out [format "%-22s $style" $label $first]
 }
-puts $out "clock pads trimmed [expr {[llength $pad_trim] - 1}]"
 puts $out "gate copies split [llength $split_gates]"
 puts $out "cells touched     $touched_cells"
 puts $out "DRC markers       $markers"

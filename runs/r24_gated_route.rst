@@ -96,25 +96,48 @@ lies at or before the latest free tap. The global-route levelling read
 the 50 ps it allows there. Extracted, the free taps came out earlier than
 that estimate (3.444 against 3.491 ns) and this tap later.
 
-4. Fix
-======
+4. Delay-Cell Trim, Tried and Withdrawn
+========================================
 
-The route repair stage now trims the delay cells on the extracted wires
-before it repairs (flow/clock_trim.tcl): a padded tap that comes out later
-than the latest free tap takes the next smaller delay cell that cuts at
-least its overshoot, by the delays that the levelling uses, or loses its
-cell where none does. On this database it chose ``clkbuf_1`` for
+A trim of the delay cells on the extracted wires was tried in the route
+repair stage: a padded tap that came out later than the latest free tap
+took the next smaller delay cell that cut at least its overshoot, by the
+delays that the levelling uses. On this database it chose ``clkbuf_1`` for
 ``clock_tap_6_4_0`` and ``clkdlybuf4s15_1`` for ``clock_tap_5_2_6``. The
-route repair stage's legalization also takes its placement check again
-without the tie-cell padding where the padding check fails, as the ECO
-stage does, because the detailed route's antenna diodes stand against tie
-cells without that padding. Its first run on this database stopped there
-(DPL-0033).
+stage's legalization then stopped on its tie-cell padding check
+(DPL-0033), because the detailed route's antenna diodes stand against tie
+cells without that padding. It now takes the check again with the padding
+off where the padding check fails, as the ECO stage does, and this change
+stays.
+
+The trim itself made the tree worse. The route repair stage routes every
+net again from new guides, and the trunk net under the two changed delay
+cells came back with 1,156 um of met1 and 404 um of met3, where the
+detailed route had laid it on 137 um of met1 and 1,426 um of met3. In
+release 1.1 the same stage kept that net on met3 (1,396 um), since no cell
+on it changed. Read on the rerouted database before its antenna rounds,
+extracted, the tree gave the next figures at ss in func.
+
+.. table:: Tree after the route repair with the trim, func
+
+   ======  =======  =======  ========  ===========
+   Corner  Min ns   Max ns   Skew ns   Slew ns
+   ======  =======  =======  ========  ===========
+   ss      2.700    3.659    0.959     1.223
+   ff      0.944    1.359    0.415     0.643
+   tt      1.461    2.079    0.618     0.873
+   ======  =======  =======  ========  ===========
+
+The second trunk stage's output arrives at 2.684 ns, 0.5 ns later than on
+the detailed route. The trim is withdrawn. A trim of this kind needs the
+reroute to keep changed trunk nets on the clock layers, which has not been
+tried.
 
 5. Not Run
 ==========
 
-The route repair stage with the trim, the closing ECO, the finish stage
-and the full sign-off of this base were not run to their end in this
-record. Hold was repaired with both corners loaded. The ECO revision was
-not built.
+The closing ECO, the finish stage and the full sign-off of this base were
+not run. Hold was repaired with both corners loaded, since the one-corner
+hold repair joined the flow after this run. The ECO revision was not
+built. The routed tree therefore still misses in the flow as it stands
+(3.559 ns and 0.655 ns at ss after the detailed route).

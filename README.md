@@ -86,11 +86,17 @@ session. Done so far:
   the goal of 104.0 mW, from the sign-off command's power check alone
   (record r24, an estimate, as every power figure here)
 
+Hold is now repaired with one corner loaded a session in every stage
+that repairs hold (tree, global route, shift-mode hold, route repair,
+closing ECO and ECO rounds); on the gated netlist the tree stage inserts
+36 hold buffers and keeps setup at +0.048 ns, where the two-corner reading
+left -0.177 ns. No full run of the flow as it now stands has been made.
+
 Open for release 2.0: the routed tree, which read 3.559 ns and 0.655 ns
-of skew at ss after the detailed route (record r24), with the route repair
-stage's trim of late delay cells not yet run to its end; hold repair with
-one corner a session; the full base and its sign-off; the ECO revision on
-the new base; and the release run. On the gated RTL the sign-off coverage reads
+of skew at ss after the detailed route (record r24; a trim of late delay
+cells in the route repair stage made it worse and was withdrawn); the full
+base and its sign-off; the ECO revision on the new base; and the release
+run. On the gated RTL the sign-off coverage reads
 99.6% of lines and 99.2% of branches (100% and 99.7% before): the
 branches that clamp a new anchor at its negative limit (rtl/anchor_est.sv,
 lines 819, 820, 824 and 825) were reached only by the update datapath
