@@ -371,17 +371,7 @@ dict for {name net} $clock_nets {
 # Legalization
 # ==========================================================================
 
-# legalize_changed pads the tie cells by a site while it legalizes, then
-# checks every cell against that padding. Fill and the antenna rounds of a
-# routed database place cells against tie cells without it, so on a
-# database that has been through an ECO route (the second round) the check
-# fails on cells that nothing moved. The placement is then checked again
-# with the padding off, which still fails on any overlap or off-site cell.
-if {[catch {legalize_changed $block $base_cells} message]} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    check_placement
-    puts "legalization: padding check failed ($message); placement legal without the tie-cell padding"
-}
+legalize_changed $block $base_cells
 
 # ==========================================================================
 # Guides of the touched nets

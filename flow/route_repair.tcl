@@ -162,14 +162,7 @@ repair_antennas $diode_cell -iterations 1 -ratio_margin $repair_antenna_margin -
 unlock_cells $locked
 set diodes_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $diode_cell]] - $diodes_before}]
 
-# The detailed route's antenna diodes stand against tie cells without the
-# site of padding that legalize_changed checks, so the check is taken again
-# with the padding off where it fails. That still fails on any overlap.
-if {[catch {legalize_changed $block $cells_before} message]} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    check_placement
-    puts "legalization: padding check failed ($message); placement legal without the tie-cell padding"
-}
+legalize_changed $block $cells_before
 
 # ==========================================================================
 # Routing

@@ -6,10 +6,11 @@
 import argparse
 import json
 import pathlib
-import re
 import shutil
 import subprocess
 import sys
+
+from rtl_patch import patched_copy
 
 
 def fail(message):
@@ -26,28 +27,6 @@ def run(command, log, timeout):
     if result.returncode != 0:
         fail(f"{command[0]} ended with code {result.returncode}, see {log}")
     return pathlib.Path(log).read_text()
-
-
-# A patch names one RTL file. That file is copied into the work folder and
-# patched there, so the checkout is never touched.
-def patched_copy(patch, work):
-    targets = re.findall(r"^\+\+\+ (?:b/)?(\S+)", patch.read_text(), re.MULTILINE)
-    if len(targets) != 1:
-        fail(f"{patch} must change exactly one file, it names {len(targets)}")
-    source = pathlib.Path(targets[0])
-    if not source.is_file():
-        fail(f"{patch} names {source}, which does not exist")
-    if shutil.which("patch") is None:
-        fail("patch is not installed")
-    copy = work / "patched" / source.name
-    copy.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copyfile(source, copy)
-    with open(patch) as stream:
-        result = subprocess.run(["patch", "--silent", str(copy)], stdin=stream)
-    if result.returncode != 0:
-        fail(f"{patch} does not apply to {source}")
-    print(f"patched      {source} with {patch}")
-    return str(source), str(copy)
 
 
 def main():
@@ -73,7 +52,7 @@ def main():
     design = json.loads(pathlib.Path(args.design).read_text())
     sources = list(design["files"])
     if args.patch:
-        original, copy = patched_copy(pathlib.Path(args.patch), work)
+        original, copy = patched_copy(pathlib.Path(args.patch), work, fail)
         if original not in sources:
             fail(f"{original} is not a design file")
         sources[sources.index(original)] = copy

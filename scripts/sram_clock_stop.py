@@ -13,6 +13,8 @@ import shutil
 import subprocess
 import sys
 
+from rtl_patch import patched_copy
+
 NAME = "sram-clock-stop"
 
 # Every gated macro port, as macro instance and port number
@@ -69,28 +71,6 @@ def run(command, log, timeout, cwd=None):
     except subprocess.TimeoutExpired:
         return None
     return result.returncode
-
-
-# A patch names one RTL file. That file is copied into the work folder and
-# patched there, so the checkout is never touched.
-def patched_copy(patch, work):
-    targets = re.findall(r"^\+\+\+ (?:b/)?(\S+)", patch.read_text(), re.MULTILINE)
-    if len(targets) != 1:
-        fail(f"{patch} must change exactly one file, it names {len(targets)}")
-    source = pathlib.Path(targets[0])
-    if not source.is_file():
-        fail(f"{patch} names {source}, which does not exist")
-    if shutil.which("patch") is None:
-        fail("patch is not installed")
-    copy = work / "patched" / source.name
-    copy.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copyfile(source, copy)
-    with open(patch) as stream:
-        result = subprocess.run(["patch", "--silent", str(copy)], stdin=stream)
-    if result.returncode != 0:
-        fail(f"{patch} does not apply to {source}")
-    print(f"patched      {source} with {patch}")
-    return str(source), str(copy.resolve())
 
 
 def port_name(macro, port):
@@ -173,7 +153,7 @@ def main():
         if not pathlib.Path(path).is_file():
             fail(f"no file {path}")
     if args.patch:
-        original, copy = patched_copy(pathlib.Path(args.patch), work)
+        original, copy = patched_copy(pathlib.Path(args.patch), work, fail)
         if original not in sources:
             fail(f"{original} is not a design file")
         sources[sources.index(original)] = copy
