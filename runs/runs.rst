@@ -63,6 +63,8 @@ parasitics in r07. Hold is at ff.
                               gated trial
    r24   58b1a7f  10          detailed route,      --        --         --        38 (GR)         0    --          65,579
                               gated, power read
+   r25   a1f0943  10          closing ECO          +0.035    0.0        +0.038    --              --   --          66,659
+                              (1.1 netlist)
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -148,6 +150,9 @@ read hold with both corners loaded, and its area is the placed one.
 Run r24 (record r24) is r23 through the detailed route, where the sign-off
 power check alone read 100.64 mW and the routed tree was read on extracted
 wires; its DRC column is the router's count.
+Run r25 (record r25) is release 1.1's netlist from the tree stage through
+the closing ECO with hold repaired one corner a session; its timing is the
+closing ECO's own read, one mode and corner a session, extracted.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -88,9 +88,12 @@ session. Done so far:
 
 Hold is now repaired with one corner loaded a session in every stage
 that repairs hold (tree, global route, shift-mode hold, route repair,
-closing ECO and ECO rounds); on the gated netlist the tree stage inserts
-36 hold buffers and keeps setup at +0.048 ns, where the two-corner reading
-left -0.177 ns. No full run of the flow as it now stands has been made.
+closing ECO and ECO rounds). On release 1.1's netlist the base then
+holds 84 hold buffers instead of 201, with hold at ff +0.038 ns and setup
+at ss +0.035 ns after the closing ECO (record r25); on the gated netlist
+the tree stage inserts 36 and keeps setup at +0.048 ns, where the
+two-corner reading left -0.177 ns. No full run of the flow as it now
+stands has been made.
 
 Open for release 2.0: the routed tree, which read 3.559 ns and 0.655 ns
 of skew at ss after the detailed route (record r24; a trim of late delay
