@@ -21,8 +21,7 @@ Run r25 rebuilt release 1.1's netlist (r20's build folder up to the
 detailed placement, byte for byte) with those stages, from the tree stage
 through the closing ECO, in a scratch build folder with eight threads. It
 was made before the stages joined the flow of the gated netlist, so it
-judges the hold repair alone. The ECO revision's rounds had not ended when
-this record was written.
+judges the hold repair alone.
 
 2. Hold Buffers by Stage
 ========================
@@ -70,11 +69,36 @@ Hold at ff stays above the 0.03 ns margin in both modes. The six pins over
 their capacitance limit at ss were not traced; release 1.1 had none. The
 sign-off command did not run on this base.
 
-4. Not Run
+4. Tree and ECO Rounds of r25
+=============================
+
+The closed base of r25 fails the clock tree check
+(``make check-clock-tree-final``): 3.511 ns at ss, over 3.5 ns, and
+0.748 ns of skew, over 0.6 ns (release 1.1: 3.457 and 0.577 ns). The tree
+stage is release 1.1's up to its setup repair. With fewer hold buffers the
+global route differs, the trunk reads about 40 ps faster there, and the
+levelling on the global route gives two early taps (``clock_tap_0_5_0``
+and ``clock_tap_3_3_0``) one delay cell fewer. Extracted, early taps land
+0.3 to 0.4 ns before their global-route estimate, in release 1.1 as well,
+which passed with 23 ps of skew to spare. Levelling on global-route
+estimates is the fragile step, as on the gated netlist (record r24).
+
+The ECO revision's first round completed on this base: setup +0.081 ns at
+ss, hold +0.019 ns at ff with 60 ps of uncertainty, no hold buffer added,
+29 pins over 1.0 ns (release 1.1: 16), which the second round repairs. The
+second round stopped with a segmentation fault in its setup repair
+(``grt::GlobalRouter::addDirtyNet`` under ``odb::dbInst::swapMaster`` from
+``rsz::SizeUpMove``, make error 139). Release 1.1's own eco.tcl (commit
+f4750f9) stops the same way on the same first-round database, so the fault
+lies in the router's callback on this database, not in the one-corner
+hold repair.
+
+5. Not Run
 ==========
 
-The finish stage's views, the GDS, the sign-off run and the ECO
-revision's rounds of this base were not run to their end. On the gated
+The finish stage's views, the GDS and the sign-off run of this base were
+not run, and the ECO revision stopped in its second round
+(section 4). On the gated
 netlist only the tree stage was run with these stages, on the placement
 of run r23: it inserted 36 hold buffers and kept setup at ss at +0.048 ns,
 where the same stage with both corners loaded left -0.177 ns after five
