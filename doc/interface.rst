@@ -110,7 +110,11 @@ in reset.
 A transfer is taken at an edge where ``fe_valid`` and ``fe_ready`` are both
 high. ``fe_ready`` is high while the block is idle or loading, except in the
 cycle after a pilot transfer and from the ``fe_last`` transfer until the slot
-ends. Slot sequencing is given in the teds_demod Slot Demodulator Datasheet, section 4.
+ends. After the transfer that ends a slot (the ``fe_last`` of a dropped slot,
+or the ``apri_last`` of the upload that ends it), ``fe_ready`` is low at the
+next edge and high from the second. ``fe_first`` is read only on the transfer
+that starts a slot and is ignored during a load. Slot sequencing is given in
+the teds_demod Slot Demodulator Datasheet, section 4.
 
 3.2 LLR Output
 --------------
@@ -125,9 +129,10 @@ in order ``d``.
 
 ``apri_ready`` is high from one edge after the last anchor write of a pass
 until the ``apri_last`` transfer, and while ``llr_abort`` is high after the
-core has left reset. It is low otherwise, and always low while the core is in
-reset. Words of a continue sequence are stored for data cells 0, 1, ... in
-order.
+core has left reset (from the second edge at which the core is out of reset,
+Slot Demodulator Datasheet, section 4.4). It is low otherwise, and always low
+while the core is in reset. Words of a continue sequence are stored for data
+cells 0, 1, ... in order.
 
 3.4 AXI4-Lite
 -------------
@@ -137,7 +142,9 @@ data. Address bits 1:0 are ignored. One write and one read are handled at a
 time, and a write takes its address and data in any order. Each request channel
 has a registered ready and a one-entry skid buffer. A read waits while a write
 with both its address and data accepted is pending, so a write and a read
-accepted at the same edge return the new value. ``s_axi_wstrb`` selects the
+accepted at the same edge return the new value. A read that follows a
+write's response returns the written value (for a ``STATUS`` clear, unless the
+core sets the bit again). ``s_axi_wstrb`` selects the
 bytes written, and a ``STATUS`` write with ``s_axi_wstrb[0]`` low clears
 nothing. Every response is OKAY. Unmapped and read-only addresses read 0 or
 their value and ignore writes. ``s_axi_rdata`` is unknown until the first read
@@ -182,6 +189,9 @@ whatever its length. An upload error sets ``APRI_ERR`` and not ``SLOT_DONE``.
 ``DROP_COUNT`` are core-owned. They are cleared by
 a core reset and read as their reset values while the core is in reset.
 ``irq`` is high while any ``STATUS`` bit 5:1 is set with its ``IRQ_EN`` bit.
+``STATUS``, ``DROP_COUNT`` and ``irq`` follow a core event within two ``aclk``
+cycles, and ``irq`` follows a ``STATUS`` or ``IRQ_EN`` write within two
+``aclk`` cycles of its response.
 
 5. Requests That Meet
 =====================
@@ -191,17 +201,19 @@ next table.
 
 .. table:: Meeting requests
 
-   =====================================================  =============================================================
-   Case                                                   Outcome
-   =====================================================  =============================================================
-   AXI write and read of one register in the same cycle   The write is taken first, so the read returns the new value
-   Core sets a ``STATUS`` bit while software clears it    Set wins: the bit stays set
-   Slot offered while a slot is held                      ``fe_ready`` is low, the slot waits
-   ``apri_stop`` on a word without ``apri_last``          Ignored
-   ``apri_stop`` with ``apri_last`` on a continue length  Stop wins: the slot ends and the words are not used
-   Upload ``apri_last`` after pass ``P``                  The slot ends whatever ``apri_stop`` is
-   ``CARRIER_CFG`` written during a slot                  Takes effect at the next slot of that carrier
-   ``apri_abort_ack`` while ``llr_abort`` is low          Ignored
-   AXI reset during a slot                                The slot completes with its copied configuration
-   Core reset during an AXI transfer                      The transfer completes, core-owned fields read their reset values
-   =====================================================  =============================================================
+   =========================================================================  =================================================================
+   Case                                                                       Outcome
+   =========================================================================  =================================================================
+   AXI write and read of one register in the same cycle                       The write is taken first, so the read returns the new value
+   Core sets a ``STATUS`` bit while software clears it                        Set wins: the bit stays set
+   Slot offered while a slot is held                                          ``fe_ready`` is low, the slot waits
+   ``apri_stop`` on a word without ``apri_last``                              Ignored
+   ``apri_stop`` with ``apri_last`` on a continue length                      Stop wins: the slot ends and the words are not used
+   Upload ``apri_last`` after pass ``P``                                      The slot ends with ``SLOT_DONE`` whatever ``apri_stop`` is,
+                                                                              and the upload's length is not checked
+   ``CARRIER_CFG``, ``CARRIER_EN`` or ``WEIGHT_FLOOR`` written during a slot  Takes effect at the next slot. A write whose response came
+                                                                              before a slot's first transfer applies to that slot
+   ``apri_abort_ack`` while ``llr_abort`` is low                              Ignored
+   AXI reset during a slot                                                    The slot completes with its copied configuration
+   Core reset during an AXI transfer                                          The transfer completes, core-owned fields read their reset values
+   =========================================================================  =================================================================

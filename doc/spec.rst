@@ -309,7 +309,9 @@ The LLRs of a data cell are presented on ``llr_`` (``llr_valid`` high and
 sampled at an edge) at most 10 edges after its issue edge, with ``llr_ready``
 high. The LLR queue holds eight cells. A cell is issued only when the queue has
 room for it and every cell already in flight, so ``llr_ready`` low stops issue
-and nothing else. Backpressure never changes the LLR values or their order.
+and nothing else. After a transfer the queue presents its next word at the
+next edge. A word taken at edge ``e`` frees its entry for a cell issued at
+edge ``e + 2``. Backpressure never changes the LLR values or their order.
 
 ``apri_ready`` is first sampled high one edge after the last anchor write of
 the update. The pass length is counted from the issue edge of cell 0 to that
@@ -326,7 +328,8 @@ rule of section 4.1 applies to a dropped slot too. A transfer without
 ``fe_first`` while the block is idle is discarded and sets ``FRAME_ERR``.
 
 A continue sequence whose length is not the data-cell count sets ``APRI_ERR``
-and ends the slot with no further pass.
+and ends the slot with no further pass. The length of the upload after pass
+``P`` is not checked, and the slot ends with ``SLOT_DONE``.
 
 4.4 Core Reset and the Decoder Exchange
 ---------------------------------------
@@ -337,6 +340,13 @@ part of an LLR stream or an upload. ``llr_abort`` is high from core reset until
 ``fe_ready`` and ``llr_valid`` are low and ``apri_ready`` is high, and every
 word on ``apri_`` is discarded. The decoder must drop its exchange with the
 block, stop uploading, and then assert ``apri_abort_ack``.
+
+``apri_abort_ack`` is sampled from the first edge at which the core is out of
+reset, and ``apri_ready`` is high with ``llr_abort`` from the second. The
+decoder holds ``apri_abort_ack`` high until it samples ``llr_abort`` low, so a
+pulse given while the core is still in reset is not seen. ``llr_abort`` is
+sampled low from the second edge after the edge that samples
+``apri_abort_ack`` high, and ``ABORT`` follows it.
 
 5. Pipeline
 ===========

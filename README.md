@@ -90,7 +90,13 @@ Hold is now repaired with one corner loaded a session in every stage
 that repairs hold (tree, global route, shift-mode hold, route repair,
 closing ECO and ECO rounds). On release 1.1's netlist the base then
 holds 84 hold buffers instead of 201, with hold at ff +0.038 ns and setup
-at ss +0.035 ns after the closing ECO (record r25); on the gated netlist
+at ss +0.035 ns after the closing ECO (record r25). That closed base
+fails the clock tree check at 3.511 ns of insertion delay (limit 3.5 ns)
+and 0.748 ns of skew (limit 0.6 ns), has six pins over their capacitance
+limit at ss, which were not traced, and its ECO revision's second round
+stopped with a segmentation fault in the router under a cell resize
+(release 1.1's own ECO script stops the same way on that database). On
+the gated netlist
 the tree stage inserts 36 and keeps setup at +0.048 ns, where the
 two-corner reading left -0.177 ns. No full run of the flow as it now
 stands has been made.
@@ -163,6 +169,16 @@ Open, each with its figure in signoff/pending or in the record named:
   (851 um2, on `aclk` paths from the tree and global route stages) are
   spare with one corner a session, and the worst path from `aclk` into
   `clk` reads 21 ps optimistic there (record r21).
+
+- The routed tree misses its 3.5 ns and 0.6 ns at ss in the flow as it
+  stands: 3.559 ns and 0.655 ns after the gated netlist's detailed route
+  (record r24), 3.511 ns and 0.748 ns on r25's closed base. The taps are
+  levelled on global-route estimates (signoff/pending, clock_tree_routed).
+- r25's closing ECO leaves six pins over their capacitance limit at ss,
+  not traced (signoff/pending, capacitance_close).
+- The ECO revision's second round on r25's base stops with a segmentation
+  fault in OpenROAD's router under a cell resize (signoff/pending,
+  eco_round2_fault).
 
 Every miss is in signoff/pending or in the record named, with its figure
 and cause, and every run is in the Run Table of runs/.
