@@ -20,7 +20,7 @@ all: place
 
 model-check:
 	python3 model/teds_model.py --selftest
-	python3 model/teds_model.py --check tests/cases/*/
+	python3 model/teds_model.py --check $(dir $(wildcard tests/cases/*/cfg.hex))
 
 vectors:
 	python3 model/gen_vectors.py

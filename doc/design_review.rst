@@ -48,10 +48,14 @@ the fix, and the test or run that covers it.
    R9    The clock trunk cannot run east on met4,    medium    Trunk north on met4 and east on met3, ``clkbuf_16`` every   Insertion-delay and skew script over every          passes after the tree (3.08 ns, skew
          and 1.4 ns is too little for the far                  1.5 mm, one leaf level under each tap (Slot Demodulator     register and macro clock pin at every corner        0.48 ns at ss, run r07)
          corner                                                Datasheet, section 9.4).                                    (``make check-clock-tree``)
-   S1    With data weight 0.1 and a channel linear   high      Sums accumulate the weighted residual of the pass's own     Model study row ``linear, w = 0.1``; bench          study run
-         in time, fixed-centre extrapolation moves             estimate and each region's mean residual is added to its    vectors of passes 2 to 4
-         exact edge anchors to symbols -2.6 and                own anchor (Slot Demodulator Datasheet, sections 3.7 and
-         35.4                                                  3.8).
+   S1    With data weight 0.1 and a channel linear   high      Sums accumulate the weighted residual of the pass's own     Anchor Refinement Study, linear rows (symbols and   study run: exact anchors stay at 0.009,
+         in time, fixed-centre extrapolation moves             estimate against the hard symbol that the LLR signs         weights formed from LLRs of magnitude 1 and 2 at    0.021 and 0.041 (pilot 0.010, 0.023,
+         exact edge anchors to symbols -2.6 and                decide, weighted by the smallest soft bit, and each         4-, 16- and 64-QAM); extra bench ``weak_apri_tb``   0.046); ``weak_apri_tb`` passes, and fails
+         35.4. With correct a-priori LLRs of                   region's mean residual is added to its own anchor (Slot     (three static slots, passes 3 and 4 within 1% of    on the former rule (495, 1,041 and 618
+         magnitude 1, residuals taken against the              Demodulator Datasheet, sections 3.6 to 3.8).                the slot's decisions of pass 1), in the coverage    wrong in pass 3)
+         soft level, which weak LLRs shrink, move                                                                          and mutant runs; bench vectors of passes 2 to 4
+         exact anchors (495 of 1,984 decisions
+         wrong in pass 3 of a static 16-QAM slot)
    S2    With two passes the block and the decoder   high      Every pass, the last included, is answered by a sequence    Bench runs ``stop`` and ``workload`` (final         runs pass 
          can disagree on whether an upload follows             ending in ``apri_last``. ``apri_stop`` is read on that      one-word stop)
          the last pass, and both hang                          word, and a stop may be one word.

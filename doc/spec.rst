@@ -122,7 +122,7 @@ of a channel estimate. The table lists the formats.
    A-priori LLR                    5 bits signed        LLR units
    Output LLR                      6 bits signed        saturated to [-31, 31]
    Soft bit ``tb``                 8 bits signed        64 = certain
-   Soft symbol ``S`` (I or Q)      10 bits signed       64 per level unit
+   Hard symbol ``X`` (I or Q)      10 bits signed       64 per level unit
    Weight ``w``                    7 bits unsigned      64 = full weight
    Residual sum ``N`` (I or Q)     12 bits signed       saturating
    Weight sum ``D``                16 bits unsigned     saturating at 65,535
@@ -187,11 +187,26 @@ slots 3 to 5). Slots that the modulation does not use are 0.
 3.6 Soft Remapper
 -----------------
 
-The soft symbol of a data cell is formed from six input LLRs ``l_i``. In pass 1
-they are the cell's own output LLRs clamped to [-16, 15]. In later passes they
-are the a-priori LLRs stored from the decoder's upload. Each becomes a soft
-bit ``tb_i = T(l_i)``. Slots that the modulation does not use are ignored,
-whatever they hold. ``T`` is odd and ``T(l) = round(64 tanh(l / 2))``:
+The soft symbol of a cell is a hard symbol ``X``, the point that the LLR signs
+decide, together with a weight ``w`` that gives its reliability. A data cell
+forms it from six input LLRs ``l_i``. In pass 1 they are the cell's own output
+LLRs clamped to [-16, 15]. In later passes they are the a-priori LLRs stored
+from the decoder's upload. Slots that the modulation does not use are ignored,
+whatever they hold.
+
+Each LLR gives a hard bit ``d_i``, which is +64 if ``l_i >= 0`` and -64
+otherwise. With ``(d0, d1, d2)`` the hard bits of one dimension (slots 0 to 2
+for I, 3 to 5 for Q), that component of the hard symbol is:
+
+* 4-QAM: ``X = d0``
+* 16-QAM: ``X = (d0 (128 - d1)) >>> 6``
+* 64-QAM: ``m = 256 - 2 d1 + ((d1 d2) >>> 6)``, ``X = (d0 m) >>> 6``
+
+``X`` is 64 times the level of section 2.3 that the hard bits select, so
+``|X|`` is 64, 192, 320 or 448.
+
+Each LLR also gives a soft bit ``tb_i = T(l_i)``. ``T`` is odd and
+``T(l) = round(64 tanh(l / 2))``:
 
 .. table:: Soft-bit table T(l) for l = 0 to 16
 
@@ -201,30 +216,30 @@ whatever they hold. ``T`` is odd and ``T(l) = round(64 tanh(l / 2))``:
    0   30  49  58  62  63  64
    ==  ==  ==  ==  ==  ==  ====================
 
-With ``(t0, t1, t2)`` the soft bits of one dimension (slots 0 to 2 for I,
-3 to 5 for Q), the soft level of that dimension is:
-
-* 4-QAM: ``S = t0``
-* 16-QAM: ``S = (t0 (128 - t1)) >>> 6``
-* 64-QAM: ``m = 256 - 2 t1 + ((t1 t2) >>> 6)``, ``S = (t0 m) >>> 6``
-
 The weight ``w`` is the smallest ``|tb_i|`` over the slots that the modulation
-uses (4-QAM: 0 and 3; 16-QAM: 0, 1, 3 and 4; 64-QAM: all six). A pilot cell
-has ``S = 64 p`` and ``w = 64``.
+uses (4-QAM: 0 and 3; 16-QAM: 0, 1, 3 and 4; 64-QAM: all six). A zero LLR
+counts as bit 0 in ``X`` and gives ``w = 0``, so its cell adds nothing to the
+sums. A pilot cell has ``X = 64 p`` and ``w = 64``.
 
 3.7 Residual Sums
 -----------------
 
 Every cell of a pass, pilots included, adds to the sums of its region ``j``
 (symbols 0 to 8 give 0, 9 to 25 give 1, 26 to 33 give 2) at its subcarrier.
-The sums hold the weighted residual of the pass's own channel estimate, so an
-anchor that is already right receives no correction whatever the weights.
-For branch ``b``, with ``h_b`` the cell's interpolated channel:
+The sums hold the weighted residual of the pass's own channel estimate against
+the symbol that the LLR signs decide, so an anchor that is already right
+receives no correction whatever the weights. For branch ``b``, with ``h_b`` the
+cell's interpolated channel:
 
-| ``u = h_b S`` (complex), ``r = sat_(CW+2)((y_b << F) - (u >>> 6))`` per component
-| ``v = conj(S) r`` (``vI = SI rI + SQ rQ``, ``vQ = SI rQ - SQ rI``)
+| ``u = h_b X`` (complex), ``r = sat_(CW+2)((y_b << F) - (u >>> 6))`` per component
+| ``v = conj(X) r`` (``vI = XI rI + XQ rQ``, ``vQ = XI rQ - XQ rI``)
 | ``c_b = (w v + 2^(11 + F - G)) >>> (12 + F - G)`` per component
-| ``dw = (w (SI^2 + SQ^2)) >>> 14``
+| ``dw = (w (XI^2 + XQ^2)) >>> 14``
+
+The residual is taken against ``X`` and not against a level formed from the
+soft bits, because weak LLRs shrink such a level towards zero and an exact
+anchor would then see a residual and be moved. A doubtful cell is held back by
+its weight alone.
 
 ``G`` is 1 for 4-QAM, 0 for 16-QAM and -1 for 64-QAM (the reserved code
 follows 64-QAM), so that the sums keep a similar range at every modulation.
@@ -250,9 +265,9 @@ keeps its value. Otherwise, with ``e`` the position of the leading one of ``D``
 
 All sums are then cleared. The mean residual of a region is added to its own
 anchor, with no extrapolation. When the channel is linear in time and the
-anchors are exact, every residual is zero apart from noise and rounding, so the
-update leaves the anchors in place whatever the weights (Anchor Refinement
-Study, section 2).
+anchors are exact, every residual is zero apart from noise, rounding and wrong
+decisions, so the update leaves the anchors in place whatever the weights
+(Anchor Refinement Study, section 2).
 
 Note that the upload after pass ``p`` first changes the LLRs of pass ``p + 2``,
 because pass ``p + 1`` forms its LLRs with anchors refined from pass ``p``'s own

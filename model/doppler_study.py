@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import contextlib
 import sys
 
 import numpy as np
@@ -16,7 +17,6 @@ import teds_model as model
 # -----------------------------------------------------------------------------
 
 MODULATION         = 1
-LINEAR_MODULATION  = 0
 BANDWIDTH          = 3
 PASSES             = 4
 FLOOR              = 16
@@ -30,8 +30,9 @@ CONDITIONS = (
     (6.0,  (1.0, 2.0, 3.0)),
 )
 
-# Forced data weights (out of 64) for the channel linear in time
-LINEAR_WEIGHTS = (6, 30)
+# Modulations and data LLR magnitudes for the channel linear in time
+LINEAR_MODULATIONS = (0, 1, 2)
+LINEAR_MAGNITUDES  = (1, 2)
 
 # Edge extrapolation factors of the fixed-centre update
 EDGE_FACTORS = (4.0 / 13.0, 3.5 / 12.5)
@@ -54,6 +55,33 @@ def calibrated_gain(sigma, chest_width):
     factor = 2.0 / (2 ** (chest_width - 9) * sigma * sigma)
     shift = int(np.floor(np.log2(255.0 / factor)))
     return int(round(factor * 2 ** shift)), shift
+
+
+# -----------------------------------------------------------------------------
+# Former soft-level rule
+# -----------------------------------------------------------------------------
+
+# Comparison only. The symbol of the sums is the level formula applied to the
+# soft bits, so weak LLRs shrink it towards zero.
+def former_soft_symbol(llrs, mod):
+    mod = model.modulation(mod)
+    bits = [model.soft_bit(l) for l in llrs]
+    s_i = model.symbol_level(bits[0], bits[1], bits[2], mod)
+    s_q = model.symbol_level(bits[3], bits[4], bits[5], mod)
+    weight = min(abs(bits[i]) for i in model.USED_SLOTS[mod])
+    return s_i, s_q, weight
+
+
+# run_pass looks the symbol rule up in the model module at every cell, so the
+# former rule is swapped in there for the length of one pass.
+@contextlib.contextmanager
+def symbol_rule(rule):
+    kept = model.hard_symbol
+    model.hard_symbol = rule
+    try:
+        yield
+    finally:
+        model.hard_symbol = kept
 
 
 # -----------------------------------------------------------------------------
@@ -125,7 +153,7 @@ def compare(demod, truth, next_cells):
             [channel_error(a, truth) for a in (spec[0], spec[-1], plan[-1])])
 
 
-def drifting_slot(seed, doppler, snr_db, decoder_means, chest_width):
+def drifting_slot(seed, rule, chest_width, doppler, snr_db, decoder_means):
     rng = np.random.default_rng(seed)
     nsc = model.SUBCARRIERS[BANDWIDTH]
     amplitude = stimulus.LEVEL_AMPLITUDE[MODULATION]
@@ -144,34 +172,41 @@ def drifting_slot(seed, doppler, snr_db, decoder_means, chest_width):
         cells = []
         if index > 0:
             demod.store_upload(uploads[index - 1])
-        demod.run_pass(lambda p, n, t, k, d, h, y, llrs, soft, *rest: cells.append((t, k, y, soft)))
+        with symbol_rule(rule):
+            demod.run_pass(lambda p, n, t, k, d, h, y, llrs, soft, *rest: cells.append((t, k, y, soft)))
         return cells
 
     return compare(demod, amplitude * gains, next_cells)
 
 
-def linear_slot(seed, weight, chest_width):
+def linear_slot(seed, rule, chest_width, mod, magnitude):
     rng = np.random.default_rng(seed)
     nsc = model.SUBCARRIERS[BANDWIDTH]
-    amplitude = stimulus.LEVEL_AMPLITUDE[LINEAR_MODULATION]
+    amplitude = stimulus.LEVEL_AMPLITUDE[mod]
     gains = linear_channel(rng, nsc)
     bits = rng.integers(0, 2, (model.data_cells(BANDWIDTH), 6))
-    symbols = stimulus.slot_symbols(bits, nsc, LINEAR_MODULATION)
-    grid = stimulus.received_grid(rng, gains, symbols, amplitude, 200.0, LINEAR_MODULATION)
+    symbols = stimulus.slot_symbols(bits, nsc, mod)
+    grid = stimulus.received_grid(rng, gains, symbols, amplitude, 200.0, mod)
 
-    demod = model.Demodulator(BANDWIDTH, LINEAR_MODULATION, 1, 0, FLOOR, chest_width)
+    demod = model.Demodulator(BANDWIDTH, mod, 1, 0, FLOOR, chest_width)
     demod.load(grid)
 
-    # Soft symbols are the true points with a forced weight, so only the update rule differs.
+    # Data LLRs of the true sign and one magnitude, in all six slots
+    llrs = np.where(bits == 0, magnitude, -magnitude)
+    demod.store_upload([model.pack_apri([int(l) for l in cell]) for cell in llrs])
+
+    # Every update takes its data symbols from the stored LLRs, as passes 2 to 4 do.
     def next_cells(index):
         cells = []
         for n, y in enumerate(demod.grid):
             t, k = divmod(n, nsc)
-            s = symbols[t, k]
-            w = 64 if t in model.PILOT_SYMBOLS else weight
-            soft = (64 * int(s.real), 64 * int(s.imag), w)
-            demod.accumulate(t, k, demod.channel(t, k), y, soft)
-            cells.append((t, k, y, soft))
+            d = model.data_index(t, k, nsc)
+            if d is None:
+                symbol = model.pilot_symbol(model.pilot(model.PILOT_SYMBOLS.index(t), k))
+            else:
+                symbol = rule(demod.apri[d], demod.mod)
+            demod.accumulate(t, k, demod.channel(t, k), y, symbol)
+            cells.append((t, k, y, symbol))
         demod.update()
         return cells
 
@@ -183,12 +218,15 @@ def average(runs):
 
 
 # -----------------------------------------------------------------------------
-# Table
+# Tables
 # -----------------------------------------------------------------------------
 
-def table(rows):
-    header = ("Channel", "SNR dB", "Pilot", "Res. 2", "Res. 3", "Res. 4",
-              "Fixed 2", "Fixed 3", "Fixed 4", "Data pilot", "Data res.", "Data fixed")
+MAIN_HEADER = ("Channel", "SNR dB", "Pilot", "Res. 2", "Res. 3", "Res. 4",
+               "Fixed 2", "Fixed 3", "Fixed 4", "Data pilot", "Data res.", "Data fixed")
+FORMER_HEADER = ("Channel", "SNR dB", "Soft 2", "Soft 3", "Soft 4", "Data soft")
+
+
+def table(header, rows):
     widths = [max(len(header[i]), max(len(row[i]) for row in rows)) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
@@ -200,31 +238,44 @@ def table(rows):
 def main():
     parser = argparse.ArgumentParser(description="anchor refinement against Doppler")
     parser.add_argument("--slots", type=int, default=4, help="slots per row")
+    parser.add_argument("--seed", type=int, default=0, help="added to every slot seed")
     parser.add_argument("--chest-width", type=int, default=model.CHEST_WIDTH_DEFAULT)
     args = parser.parse_args()
 
-    rows = []
+    # Row conditions
+    conditions = []
     for snr_db, decoder_means in CONDITIONS:
         for doppler in DOPPLERS:
-            runs = [drifting_slot(1000 * slot + int(doppler), doppler, snr_db, decoder_means,
-                                  args.chest_width) for slot in range(args.slots)]
-            anchors = average([run[0] for run in runs])
-            channels = average([run[1] for run in runs])
             label = "%g Hz" % doppler
             if decoder_means[0] < 2:
                 label += ", weak"
-            rows.append([label, "%g" % snr_db] + ["%.3f" % v for v in anchors + channels])
-            print("  ".join(rows[-1]), file=sys.stderr)
+            seeds = [args.seed + 1000 * slot + int(doppler) for slot in range(args.slots)]
+            conditions.append((label, "%g" % snr_db, seeds, drifting_slot,
+                               (doppler, snr_db, decoder_means)))
+    for mod in LINEAR_MODULATIONS:
+        for magnitude in LINEAR_MAGNITUDES:
+            label = "linear %d-QAM, L %d" % (4 ** (mod + 1), magnitude)
+            seeds = [args.seed + 500 + slot for slot in range(args.slots)]
+            conditions.append((label, "--", seeds, linear_slot, (mod, magnitude)))
 
-    for weight in LINEAR_WEIGHTS:
-        runs = [linear_slot(500 + slot, weight, args.chest_width) for slot in range(args.slots)]
-        anchors = average([run[0] for run in runs])
-        channels = average([run[1] for run in runs])
-        rows.append(["linear, w %d/64" % weight, "--"]
-                    + ["%.3f" % v for v in anchors + channels])
-        print("  ".join(rows[-1]), file=sys.stderr)
+    # Slot runs under both symbol rules
+    main_rows = []
+    former_rows = []
+    for label, snr, seeds, slot_run, settings in conditions:
+        results = {}
+        for rule in (model.hard_symbol, former_soft_symbol):
+            runs = [slot_run(seed, rule, args.chest_width, *settings) for seed in seeds]
+            results[rule] = (average([run[0] for run in runs]), average([run[1] for run in runs]))
 
-    print(table(rows))
+        anchors, channels = results[model.hard_symbol]
+        main_rows.append([label, snr] + ["%.3f" % v for v in anchors + channels])
+        anchors, channels = results[former_soft_symbol]
+        former_rows.append([label, snr] + ["%.3f" % v for v in anchors[1:4] + channels[1:2]])
+        print("  ".join(main_rows[-1] + former_rows[-1][2:]), file=sys.stderr)
+
+    print(table(MAIN_HEADER, main_rows))
+    print()
+    print(table(FORMER_HEADER, former_rows))
     return 0
 
 

@@ -148,46 +148,52 @@ def soft_bit(l):
     return SOFT_BIT[l] if l >= 0 else -SOFT_BIT[-l]
 
 
-def soft_level(t0, t1, t2, mod):
+def symbol_level(b0, b1, b2, mod):
     if mod == 0:
-        return t0
+        return b0
     if mod == 1:
-        return (t0 * (128 - t1)) >> 6
-    m = 256 - 2 * t1 + ((t1 * t2) >> 6)
-    return (t0 * m) >> 6
+        return (b0 * (128 - b1)) >> 6
+    m = 256 - 2 * b1 + ((b1 * b2) >> 6)
+    return (b0 * m) >> 6
 
 
-def soft_symbol(llrs, mod):
+def hard_bit(l):
+    return 64 if l >= 0 else -64
+
+
+# The symbol of the sums is the point that the LLR signs select, and the
+# soft bits give only its weight.
+def hard_symbol(llrs, mod):
     mod = modulation(mod)
-    bits = [soft_bit(l) for l in llrs]
-    s_i = soft_level(bits[0], bits[1], bits[2], mod)
-    s_q = soft_level(bits[3], bits[4], bits[5], mod)
-    weight = min(abs(bits[i]) for i in USED_SLOTS[mod])
-    return s_i, s_q, weight
+    hard = [hard_bit(l) for l in llrs]
+    x_i = symbol_level(hard[0], hard[1], hard[2], mod)
+    x_q = symbol_level(hard[3], hard[4], hard[5], mod)
+    weight = min(abs(soft_bit(llrs[i])) for i in USED_SLOTS[mod])
+    return x_i, x_q, weight
 
 
-def pilot_soft_symbol(p):
+def pilot_symbol(p):
     return 64 * p[0], 64 * p[1], 64
 
 
-def residual_terms(h, y, soft, frac_bits, g, cw, stats=None):
-    s_i, s_q, weight = soft
-    u_i = h[0] * s_i - h[1] * s_q
-    u_q = h[0] * s_q + h[1] * s_i
+def residual_terms(h, y, symbol, frac_bits, g, cw, stats=None):
+    x_i, x_q, weight = symbol
+    u_i = h[0] * x_i - h[1] * x_q
+    u_q = h[0] * x_q + h[1] * x_i
     raw = ((y[0] << frac_bits) - (u_i >> 6), (y[1] << frac_bits) - (u_q >> 6))
     r_i, r_q = (sat(value, cw + 2) for value in raw)
     if stats is not None and (r_i, r_q) != raw:
         stats["residual_saturations"] += 1
-    v_i = s_i * r_i + s_q * r_q
-    v_q = s_i * r_q - s_q * r_i
+    v_i = x_i * r_i + x_q * r_q
+    v_q = x_i * r_q - x_q * r_i
     shift = 12 + frac_bits - g
     half = 1 << (shift - 1)
     return (weight * v_i + half) >> shift, (weight * v_q + half) >> shift
 
 
-def weight_term(soft):
-    s_i, s_q, weight = soft
-    return (weight * (s_i * s_i + s_q * s_q)) >> 14
+def weight_term(symbol):
+    x_i, x_q, weight = symbol
+    return (weight * (x_i * x_i + x_q * x_q)) >> 14
 
 
 def reciprocal(d):
@@ -301,11 +307,11 @@ class Demodulator:
         z_i, z_q, rho_s = combine(h[0], y[0], h[1], y[1], self.frac_bits)
         return demap(z_i, z_q, rho_s, self.mod, self.scale, self.shift)
 
-    def accumulate(self, t, k, h, y, soft):
+    def accumulate(self, t, k, h, y, symbol):
         j = region(t)
         terms = []
         for b in range(BRANCHES):
-            c = residual_terms(h[b], y[b], soft, self.frac_bits, self.g, self.cw, self.stats)
+            c = residual_terms(h[b], y[b], symbol, self.frac_bits, self.g, self.cw, self.stats)
             terms.append(c)
             sums = self.sums[k][j][b]
             for i in range(2):
@@ -313,7 +319,7 @@ class Demodulator:
                 sums[i] = sat(total, 12)
                 if sums[i] != total:
                     self.stats["sum_saturations"] += 1
-        dw = weight_term(soft)
+        dw = weight_term(symbol)
         self.weight_sums[k][j] = min(self.weight_sums[k][j] + dw, 65535)
         return terms, dw
 
@@ -345,7 +351,7 @@ class Demodulator:
             # Pilot cells
             if d is None:
                 llrs = None
-                soft = pilot_soft_symbol(pilot(PILOT_SYMBOLS.index(t), k))
+                symbol = pilot_symbol(pilot(PILOT_SYMBOLS.index(t), k))
 
             # Data cells
             else:
@@ -355,11 +361,11 @@ class Demodulator:
                     source = [clamp(l, -16, 15) for l in llrs]
                 else:
                     source = self.apri[d]
-                soft = soft_symbol(source, self.mod)
+                symbol = hard_symbol(source, self.mod)
 
-            terms, dw = self.accumulate(t, k, h, y, soft)
+            terms, dw = self.accumulate(t, k, h, y, symbol)
             if trace:
-                trace(self.passes_run + 1, n, t, k, d, h, y, llrs, soft, terms, dw,
+                trace(self.passes_run + 1, n, t, k, d, h, y, llrs, symbol, terms, dw,
                       self.sums[k][region(t)], self.weight_sums[k][region(t)])
 
         self.update()
@@ -430,10 +436,10 @@ def check_case(folder, chest_width):
 def print_trace(folder, chest_width, wanted_pass, first, last):
     config, grid, uploads, _ = read_case(folder)
     print("pass  n     t  k   d     h0            h1            y0          y1"
-          "          llr                     S           w   c0          c1"
+          "          llr                     X           w   c0          c1"
           "          dw   N0            N1            D")
 
-    def trace(pass_number, n, t, k, d, h, y, llrs, soft, terms, dw, sums, weight_sum):
+    def trace(pass_number, n, t, k, d, h, y, llrs, symbol, terms, dw, sums, weight_sum):
         if pass_number != wanted_pass or not first <= n <= last:
             return
         print("%-5d %-5d %-2d %-3d %-5s %-13s %-13s %-11s %-11s %-23s %-11s %-3d %-11s %-11s "
@@ -441,7 +447,7 @@ def print_trace(folder, chest_width, wanted_pass, first, last):
               % (pass_number, n, t, k, "-" if d is None else d,
                  "%d,%d" % h[0], "%d,%d" % h[1], "%d,%d" % y[0], "%d,%d" % y[1],
                  "-" if llrs is None else ",".join(str(l) for l in llrs),
-                 "%d,%d" % soft[:2], soft[2], "%d,%d" % terms[0], "%d,%d" % terms[1],
+                 "%d,%d" % symbol[:2], symbol[2], "%d,%d" % terms[0], "%d,%d" % terms[1],
                  dw, "%d,%d" % tuple(sums[0]), "%d,%d" % tuple(sums[1]), weight_sum))
 
     run_slot(config, grid, uploads, chest_width, trace)
@@ -483,17 +489,34 @@ def selftest():
     expect("T(-3), T(15), T(1)", (soft_bit(-3), soft_bit(15), soft_bit(1)), (-58, 64, 30))
     expect("T table against 64 tanh(l/2)", SOFT_BIT,
            tuple(int(64 * math.tanh(l / 2) + 0.5) for l in range(17)))
-    expect("64-QAM level t=(49,-30,58)", soft_level(49, -30, 58, 2), 220)
-    expect("16-QAM level t=(-30,49)", soft_level(-30, 49, 0, 1), -38)
-    expect("soft symbol 16-QAM llr=(2,-3,9,-1,5,-9)", soft_symbol([2, -3, 9, -1, 5, -9], 1),
-           (142, -31, 30))
+    expect("level formula 64-QAM b=(49,-30,58)", symbol_level(49, -30, 58, 2), 220)
+    expect("level formula 16-QAM b=(-30,49)", symbol_level(-30, 49, 0, 1), -38)
+    expect("hard bits of llr=(0,-1,15)", [hard_bit(l) for l in (0, -1, 15)], [64, -64, 64])
+    expect("64-QAM levels by sign (b1,b2)", [symbol_level(64, d1, d2, 2) for d1, d2 in
+                                             ((64, -64), (64, 64), (-64, 64), (-64, -64))],
+           [64, 192, 320, 448])
+    expect("16-QAM levels by sign b1", [symbol_level(-64, d1, 0, 1) for d1 in (64, -64)], [-64, -192])
+    expect("symbol 64-QAM llr=(2,-3,9,-1,5,-9)", hard_symbol([2, -3, 9, -1, 5, -9], 2),
+           (320, -64, 30))
+    expect("symbol 16-QAM llr=(2,-3,9,-1,5,-9)", hard_symbol([2, -3, 9, -1, 5, -9], 1),
+           (192, -64, 30))
+    expect("symbol 4-QAM llr=(1,9,-9,-16,-9,9)", hard_symbol([1, 9, -9, -16, -9, 9], 0),
+           (64, -64, 30))
+    expect("symbol 64-QAM llr=(4,0,-2,-6,1,1)", hard_symbol([4, 0, -2, -6, 1, 1], 2),
+           (64, -192, 0))
+    expect("symbol reserved code 3", hard_symbol([2, -3, 9, -1, 5, -9], 3), (320, -64, 30))
 
     # Residual sums, CW 12, 16-QAM, rounded to nearest
-    soft = (64, -64, 40)
-    expect("residual h=(80,16) y=(12,-7)", residual_terms((80, 16), (12, -7), soft, 3, 0, 12), (-1, 1))
-    expect("weight term w=40", weight_term(soft), 20)
+    symbol = (64, -64, 40)
+    expect("residual h=(80,16) y=(12,-7)", residual_terms((80, 16), (12, -7), symbol, 3, 0, 12), (-1, 1))
+    expect("weight term w=40", weight_term(symbol), 20)
+    expect("weight term 64-QAM corner w=64", weight_term((448, -448, 64)), 1568)
     expect("pilot residual at its own anchor",
-           residual_terms((196, 100), (37, -12), pilot_soft_symbol(pilot(0, 2)), 3, 0, 12), (0, 0))
+           residual_terms((196, 100), (37, -12), pilot_symbol(pilot(0, 2)), 3, 0, 12), (0, 0))
+    expect("data residual at exact anchor, weak LLRs",
+           residual_terms((80, 16), (28, 16), hard_symbol([1, -1, 0, 1, 1, 0], 1), 3, 0, 12), (0, 0))
+    expect("residual of a zero-weight cell",
+           residual_terms((80, 16), (12, -7), hard_symbol([0, 3, 0, 3, 3, 0], 1), 3, 0, 12), (0, 0))
 
     # Anchor update
     expect("reciprocal D=1000", reciprocal(1000), (9, 131))

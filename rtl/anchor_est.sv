@@ -27,11 +27,11 @@ module anchor_est #(
     input  logic [31:0]                  ld_y,
     output logic                         ld_clear_done,
 
-    // Cell samples and soft symbols
+    // Cell samples and symbol levels
     input  logic [31:0]                  cell_y,
     input  logic                         cnt_valid,
-    input  logic signed [9:0]            cnt_s_i,
-    input  logic signed [9:0]            cnt_s_q,
+    input  logic signed [3:0]            cnt_level_i,
+    input  logic signed [3:0]            cnt_level_q,
     input  logic [6:0]                   cnt_w,
 
     // Channel estimates
@@ -266,9 +266,11 @@ module anchor_est #(
     // Residual
     // -----------------------------------------------------------------------
 
-    // The soft symbol arrives at cycle 11 (cnt_valid) and holds for two
+    // The symbol level arrives at cycle 11 (cnt_valid) and holds for two
     // cycles. Index c of residual_valid marks the cell's branch-0 step in
     // cycle c, and branch 1 follows one cycle later on the same hardware.
+    // The symbol is X = 64 L, so every product below is taken with L and
+    // the factor 64 is taken out of the shifts.
     logic [21:12]          residual_valid;
     logic                  residual_busy;
     logic signed [CW:0]    h_operand_i;
@@ -285,40 +287,40 @@ module anchor_est #(
     assign residual_busy = cnt_valid | (|residual_valid);
     assign {h_operand_q, h_operand_i} = h_line[11];
 
-    // u = h S
-    logic signed [CW+10:0] hs_ii;
-    logic signed [CW+10:0] hs_qq;
-    logic signed [CW+10:0] hs_iq;
-    logic signed [CW+10:0] hs_qi;
-    logic signed [CW+11:0] u_i;
-    logic signed [CW+11:0] u_q;
+    // u >>> 6 = h L
+    logic signed [CW+3:0] hl_ii;
+    logic signed [CW+3:0] hl_qq;
+    logic signed [CW+3:0] hl_iq;
+    logic signed [CW+3:0] hl_qi;
+    logic signed [CW+4:0] hl_i;
+    logic signed [CW+4:0] hl_q;
 
     always_ff @(posedge clk) begin
-        hs_ii <= h_operand_i * cnt_s_i;
-        hs_qq <= h_operand_q * cnt_s_q;
-        hs_iq <= h_operand_i * cnt_s_q;
-        hs_qi <= h_operand_q * cnt_s_i;
+        hl_ii <= h_operand_i * cnt_level_i;
+        hl_qq <= h_operand_q * cnt_level_q;
+        hl_iq <= h_operand_i * cnt_level_q;
+        hl_qi <= h_operand_q * cnt_level_i;
     end
 
     always_ff @(posedge clk) begin
-        u_i <= (CW+12)'(hs_ii) - (CW+12)'(hs_qq);
-        u_q <= (CW+12)'(hs_iq) + (CW+12)'(hs_qi);
+        hl_i <= (CW+5)'(hl_ii) - (CW+5)'(hl_qq);
+        hl_q <= (CW+5)'(hl_iq) + (CW+5)'(hl_qi);
     end
 
-    // r = sat_(CW+2)((y << F) - (u >>> 6))
-    localparam logic signed [CW+12:0] RESIDUAL_MAX = (CW+13)'((1 <<< (CW + 1)) - 1);
-    localparam logic signed [CW+12:0] RESIDUAL_MIN = -(CW+13)'(1 <<< (CW + 1));
+    // r = sat_(CW+2)((y << F) - h L)
+    localparam logic signed [CW+5:0] RESIDUAL_MAX = (CW+6)'((1 <<< (CW + 1)) - 1);
+    localparam logic signed [CW+5:0] RESIDUAL_MIN = -(CW+6)'(1 <<< (CW + 1));
 
     logic signed [7:0]     y_i;
     logic signed [7:0]     y_q;
-    logic signed [CW+12:0] error_i;
-    logic signed [CW+12:0] error_q;
+    logic signed [CW+5:0]  error_i;
+    logic signed [CW+5:0]  error_q;
     logic signed [CW+1:0]  r_i;
     logic signed [CW+1:0]  r_q;
 
     assign {y_q, y_i} = y_line[13];
-    assign error_i    = ((CW+13)'(y_i) <<< F) - (CW+13)'(u_i >>> 6);
-    assign error_q    = ((CW+13)'(y_q) <<< F) - (CW+13)'(u_q >>> 6);
+    assign error_i    = ((CW+6)'(y_i) <<< F) - (CW+6)'(hl_i);
+    assign error_q    = ((CW+6)'(y_q) <<< F) - (CW+6)'(hl_q);
 
     always_ff @(posedge clk) begin
         if (error_i > RESIDUAL_MAX) begin
@@ -337,41 +339,41 @@ module anchor_est #(
         end
     end
 
-    // Symbol and weight holds
-    // S is used again at cycles 14 and 15 and w at cycles 16 and 17.
-    logic [26:0]           symbol_mid;
-    logic [26:0]           symbol_late;
+    // Level and weight holds
+    // L is used again at cycles 14 and 15 and w at cycles 16 and 17.
+    logic [14:0]           symbol_mid;
+    logic [14:0]           symbol_late;
     logic [6:0]            weight_late;
-    logic signed [9:0]     s_late_i;
-    logic signed [9:0]     s_late_q;
+    logic signed [3:0]     level_late_i;
+    logic signed [3:0]     level_late_q;
 
     always_ff @(posedge clk) begin
         if (residual_valid[12]) begin
-            symbol_mid <= {cnt_w, cnt_s_q, cnt_s_i};
+            symbol_mid <= {cnt_w, cnt_level_q, cnt_level_i};
         end
         if (residual_valid[13]) begin
             symbol_late <= symbol_mid;
         end
         if (residual_valid[15]) begin
-            weight_late <= symbol_late[26:20];
+            weight_late <= symbol_late[14:8];
         end
     end
 
-    assign {s_late_q, s_late_i} = symbol_late[19:0];
+    assign {level_late_q, level_late_i} = symbol_late[7:0];
 
-    // dw = (w (SI^2 + SQ^2)) >>> 14, at most 1,568
-    logic [18:0]           square_i;
-    logic [18:0]           square_q;
-    logic [19:0]           square_sum;
+    // dw = (w (LI^2 + LQ^2)) >>> 2, at most 1,568
+    logic [5:0]            square_i;
+    logic [5:0]            square_q;
+    logic [6:0]            square_sum;
     logic [10:0]           dw;
     logic [10:0]           dw_hold;
     logic [10:0]           dw_late;
 
     always_ff @(posedge clk) begin
-        square_i   <= 19'(cnt_s_i * cnt_s_i);
-        square_q   <= 19'(cnt_s_q * cnt_s_q);
+        square_i   <= 6'(cnt_level_i * cnt_level_i);
+        square_q   <= 6'(cnt_level_q * cnt_level_q);
         square_sum <= {1'b0, square_i} + {1'b0, square_q};
-        dw         <= 11'((27'(symbol_mid[26:20]) * 27'(square_sum)) >> 14);
+        dw         <= 11'((13'(symbol_mid[14:8]) * 13'(square_sum)) >> 2);
         if (residual_valid[15]) begin
             dw_hold <= dw;
         end
@@ -380,36 +382,36 @@ module anchor_est #(
         end
     end
 
-    // v = conj(S) r
-    logic signed [CW+11:0] vp_ii;
-    logic signed [CW+11:0] vp_qq;
-    logic signed [CW+11:0] vp_iq;
-    logic signed [CW+11:0] vp_qi;
-    logic signed [CW+12:0] v_i;
-    logic signed [CW+12:0] v_q;
+    // v / 64 = conj(L) r
+    logic signed [CW+4:0]  vp_ii;
+    logic signed [CW+4:0]  vp_qq;
+    logic signed [CW+4:0]  vp_iq;
+    logic signed [CW+4:0]  vp_qi;
+    logic signed [CW+5:0]  v_i;
+    logic signed [CW+5:0]  v_q;
 
     always_ff @(posedge clk) begin
-        vp_ii <= s_late_i * r_i;
-        vp_qq <= s_late_q * r_q;
-        vp_iq <= s_late_i * r_q;
-        vp_qi <= s_late_q * r_i;
+        vp_ii <= level_late_i * r_i;
+        vp_qq <= level_late_q * r_q;
+        vp_iq <= level_late_i * r_q;
+        vp_qi <= level_late_q * r_i;
     end
 
     always_ff @(posedge clk) begin
-        v_i <= (CW+13)'(vp_ii) + (CW+13)'(vp_qq);
-        v_q <= (CW+13)'(vp_iq) - (CW+13)'(vp_qi);
+        v_i <= (CW+6)'(vp_ii) + (CW+6)'(vp_qq);
+        v_q <= (CW+6)'(vp_iq) - (CW+6)'(vp_qi);
     end
 
-    // w v plus half of the shift step below, so that c rounds to nearest
-    logic signed [CW+20:0] rounding;
-    logic signed [CW+20:0] wv_i;
-    logic signed [CW+20:0] wv_q;
+    // w v / 64 plus half of the shift step below, so that c rounds to nearest
+    logic signed [CW+11:0] rounding;
+    logic signed [CW+11:0] wv_i;
+    logic signed [CW+11:0] wv_q;
 
     always_comb begin
         case (cfg_mod)
-            2'd0:    rounding = (CW+21)'(1) <<< (10 + F);
-            2'd1:    rounding = (CW+21)'(1) <<< (11 + F);
-            default: rounding = (CW+21)'(1) <<< (12 + F);
+            2'd0:    rounding = (CW+12)'(1) <<< (4 + F);
+            2'd1:    rounding = (CW+12)'(1) <<< (5 + F);
+            default: rounding = (CW+12)'(1) <<< (6 + F);
         endcase
     end
 
@@ -421,27 +423,27 @@ module anchor_est #(
     // c = (w v + 2^(11 + F - G)) >>> (12 + F - G), clamped to 13 bits. The
     // clamp changes no saturated 12-bit sum, because N + 4095 and N - 4096
     // already reach the limits for every N.
-    localparam logic signed [CW+20:0] CORRECTION_MAX = (CW+21)'(4095);
-    localparam logic signed [CW+20:0] CORRECTION_MIN = -(CW+21)'(4096);
+    localparam logic signed [CW+11:0] CORRECTION_MAX = (CW+12)'(4095);
+    localparam logic signed [CW+11:0] CORRECTION_MIN = -(CW+12)'(4096);
 
-    logic signed [CW+20:0] shifted_i;
-    logic signed [CW+20:0] shifted_q;
+    logic signed [CW+11:0] shifted_i;
+    logic signed [CW+11:0] shifted_q;
     logic signed [12:0]    correction_i;
     logic signed [12:0]    correction_q;
 
     always_comb begin
         case (cfg_mod)
             2'd0: begin
-                shifted_i = wv_i >>> (11 + F);
-                shifted_q = wv_q >>> (11 + F);
+                shifted_i = wv_i >>> (5 + F);
+                shifted_q = wv_q >>> (5 + F);
             end
             2'd1: begin
-                shifted_i = wv_i >>> (12 + F);
-                shifted_q = wv_q >>> (12 + F);
+                shifted_i = wv_i >>> (6 + F);
+                shifted_q = wv_q >>> (6 + F);
             end
             default: begin
-                shifted_i = wv_i >>> (13 + F);
-                shifted_q = wv_q >>> (13 + F);
+                shifted_i = wv_i >>> (7 + F);
+                shifted_q = wv_q >>> (7 + F);
             end
         endcase
     end

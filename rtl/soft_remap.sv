@@ -1,5 +1,5 @@
 // ===========================================================================
-// soft_remap.sv : a-priori LLR store and soft symbol former
+// soft_remap.sv : a-priori LLR store, symbol decision and weight
 // ===========================================================================
 
 module soft_remap (
@@ -27,10 +27,10 @@ module soft_remap (
     input  logic               llr_cell_valid,
     input  logic [35:0]        llr_cell,
 
-    // Soft symbol and weight
+    // Symbol level and weight
     output logic               cnt_valid,
-    output logic signed [9:0]  cnt_s_i,
-    output logic signed [9:0]  cnt_s_q,
+    output logic signed [3:0]  cnt_level_i,
+    output logic signed [3:0]  cnt_level_q,
     output logic [6:0]         cnt_w
 );
 
@@ -45,12 +45,6 @@ module soft_remap (
     // T(l) for |l| = 7 down to 0, seven bits each
     localparam logic [55:0] SOFT_MAGNITUDE = {7'd64, 7'd64, 7'd63, 7'd62, 7'd58, 7'd49, 7'd30, 7'd0};
 
-    function automatic logic signed [7:0] soft_bit(input logic [3:0] code);
-        logic signed [7:0] magnitude;
-        magnitude = signed'({1'b0, SOFT_MAGNITUDE[7 * code[2:0] +: 7]});
-        return code[3] ? -magnitude : magnitude;
-    endfunction
-
     function automatic logic [3:0] llr_code(input logic signed [5:0] llr);
         logic [5:0] magnitude;
         magnitude = llr[5] ? 6'(-llr) : 6'(llr);
@@ -60,37 +54,25 @@ module soft_remap (
         return {llr[5], magnitude[2:0]};
     endfunction
 
-    // -----------------------------------------------------------------------
-    // Level tables
-    // -----------------------------------------------------------------------
-
-    // The soft level is (t0 m) >>> 6, with m = 64 for 4-QAM, 128 - t1 for
-    // 16-QAM and 256 - 2 t1 + ((t1 t2) >>> 6) for 64-QAM.
-    // Entry i of a table is bits [9 i + 8 : 9 i]
-    function automatic logic [143:0] level16_table();
-        logic [143:0] table_value;
-        for (int c1 = 0; c1 < 16; c1++) begin
-            table_value[9 * c1 +: 9] = 9'(128 - int'(soft_bit(4'(c1))));
-        end
-        return table_value;
-    endfunction
-
-    function automatic logic [2303:0] level64_table();
-        logic [2303:0] table_value;
-        int            t1;
-        int            t2;
-        for (int c1 = 0; c1 < 16; c1++) begin
-            for (int c2 = 0; c2 < 16; c2++) begin
-                t1 = int'(soft_bit(4'(c1)));
-                t2 = int'(soft_bit(4'(c2)));
-                table_value[9 * (16 * c1 + c2) +: 9] = 9'(256 - 2 * t1 + ((t1 * t2) >>> 6));
+    // Gray level magnitude of a dimension from the signs of its b1 and b2
+    function automatic logic [2:0] level_magnitude(input logic [1:0] modulation,
+                                                   input logic       b1_neg,
+                                                   input logic       b2_neg);
+        logic [2:0] magnitude;
+        case (modulation)
+            2'd0:    magnitude = 3'd1;
+            2'd1:    magnitude = b1_neg ? 3'd3 : 3'd1;
+            default: begin
+                case ({b1_neg, b2_neg})
+                    2'b00:   magnitude = 3'd3;
+                    2'b01:   magnitude = 3'd1;
+                    2'b10:   magnitude = 3'd5;
+                    default: magnitude = 3'd7;
+                endcase
             end
-        end
-        return table_value;
+        endcase
+        return magnitude;
     endfunction
-
-    localparam logic [143:0]  LEVEL16_TABLE = level16_table();
-    localparam logic [2303:0] LEVEL64_TABLE = level64_table();
 
     // -----------------------------------------------------------------------
     // A-priori RAMs
@@ -233,7 +215,7 @@ module soft_remap (
         pilot_codes[15:12] = {pilot_sign1[1], 3'd6};
     end
 
-    // A pilot enters as a certain 4-QAM symbol, so S = 64 p and w = 64 fall
+    // A pilot enters as a certain 4-QAM symbol, so X = 64 p and w = 64 fall
     // out of the same datapath.
     always_ff @(posedge clk) begin
         code_line[2] <= cell_pilot[1] ? pilot_codes : apri_codes;
@@ -243,7 +225,7 @@ module soft_remap (
     end
 
     // -----------------------------------------------------------------------
-    // Level, soft bit and weight magnitude
+    // Level and weight magnitude
     // -----------------------------------------------------------------------
 
     logic                    use_llr;
@@ -252,13 +234,13 @@ module soft_remap (
     logic [1:0]              modulation;
     logic [2:0]              pair_minimum [3];
     logic [2:0]              weight_minimum;
-    logic [8:0]              level_i;
-    logic [8:0]              level_q;
+    logic [2:0]              magnitude_i;
+    logic [2:0]              magnitude_q;
+    logic signed [3:0]       level_i;
+    logic signed [3:0]       level_q;
     logic                    level_valid;
-    logic signed [7:0]       soft_i;
-    logic signed [7:0]       soft_q;
-    logic [8:0]              level_i_q;
-    logic [8:0]              level_q_q;
+    logic signed [3:0]       level_i_q;
+    logic signed [3:0]       level_q_q;
     logic [2:0]              weight_magnitude;
 
     assign use_llr    = cell_first[9] & ~cell_pilot[9] & llr_cell_valid;
@@ -291,22 +273,12 @@ module soft_remap (
         weight_minimum = weight_minimum < pair_minimum[2] ? weight_minimum : pair_minimum[2];
     end
 
-    always_comb begin
-        case (modulation)
-            2'd0: begin
-                level_i = 9'd64;
-                level_q = 9'd64;
-            end
-            2'd1: begin
-                level_i = LEVEL16_TABLE[9 * codes[1] +: 9];
-                level_q = LEVEL16_TABLE[9 * codes[4] +: 9];
-            end
-            default: begin
-                level_i = LEVEL64_TABLE[9 * {codes[1], codes[2]} +: 9];
-                level_q = LEVEL64_TABLE[9 * {codes[4], codes[5]} +: 9];
-            end
-        endcase
-    end
+    // The sums take X = 64 L, so only the signed level L goes on. A zero
+    // LLR counts as bit 0, and its soft bit of 0 gives the cell no weight.
+    assign magnitude_i = level_magnitude(modulation, codes[1][3], codes[2][3]);
+    assign magnitude_q = level_magnitude(modulation, codes[4][3], codes[5][3]);
+    assign level_i     = codes[0][3] ? -signed'({1'b0, magnitude_i}) : signed'({1'b0, magnitude_i});
+    assign level_q     = codes[3][3] ? -signed'({1'b0, magnitude_q}) : signed'({1'b0, magnitude_q});
 
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
@@ -317,22 +289,14 @@ module soft_remap (
     end
 
     always_ff @(posedge clk) begin
-        soft_i           <= soft_bit(codes[0]);
-        soft_q           <= soft_bit(codes[3]);
         level_i_q        <= level_i;
         level_q_q        <= level_q;
         weight_magnitude <= weight_minimum;
     end
 
     // -----------------------------------------------------------------------
-    // Soft symbol
+    // Symbol level
     // -----------------------------------------------------------------------
-
-    logic signed [17:0] product_i;
-    logic signed [17:0] product_q;
-
-    assign product_i = soft_i * signed'({1'b0, level_i_q});
-    assign product_q = soft_q * signed'({1'b0, level_q_q});
 
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
@@ -342,13 +306,13 @@ module soft_remap (
         end
     end
 
-    // The symbol and weight hold until the next cell, so the residual can
+    // The level and weight hold until the next cell, so the residual can
     // use them for both branches without a hold of its own.
     always_ff @(posedge clk) begin
         if (level_valid) begin
-            cnt_s_i <= 10'(product_i >>> 6);
-            cnt_s_q <= 10'(product_q >>> 6);
-            cnt_w   <= SOFT_MAGNITUDE[7 * weight_magnitude +: 7];
+            cnt_level_i <= level_i_q;
+            cnt_level_q <= level_q_q;
+            cnt_w       <= SOFT_MAGNITUDE[7 * weight_magnitude +: 7];
         end
     end
 

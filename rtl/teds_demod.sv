@@ -183,8 +183,8 @@ module teds_demod #(
     logic                 llr_cell_valid;
     logic [35:0]          llr_cell;
     logic                 cnt_valid;
-    logic signed [9:0]    cnt_s_i;
-    logic signed [9:0]    cnt_s_q;
+    logic signed [3:0]    cnt_level_i;
+    logic signed [3:0]    cnt_level_q;
     logic [6:0]           cnt_w;
     logic                 llr_sent;
     logic                 upd_start;
@@ -302,8 +302,8 @@ module teds_demod #(
         .ld_clear_done    (),
         .cell_y           (cell_y),
         .cnt_valid        (cnt_valid),
-        .cnt_s_i          (cnt_s_i),
-        .cnt_s_q          (cnt_s_q),
+        .cnt_level_i      (cnt_level_i),
+        .cnt_level_q      (cnt_level_q),
         .cnt_w            (cnt_w),
         .h_valid          (),
         .h0_i             (h0_i),
@@ -332,8 +332,8 @@ module teds_demod #(
         .llr_cell_valid (llr_cell_valid),
         .llr_cell       (llr_cell),
         .cnt_valid      (cnt_valid),
-        .cnt_s_i        (cnt_s_i),
-        .cnt_s_q        (cnt_s_q),
+        .cnt_level_i    (cnt_level_i),
+        .cnt_level_q    (cnt_level_q),
         .cnt_w          (cnt_w)
     );
 

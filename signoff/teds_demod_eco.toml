@@ -122,6 +122,19 @@ name   = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns of slew, which no kit cell meets; they are held to the SDC's 1.0 ns"
 
 # ==========================================================================
+# Benches
+# ==========================================================================
+
+# Weak a-priori LLRs: one slot a run, 16-QAM and 64-QAM with correct uploads
+# of magnitude 1 or 2. Passes 3 and 4 must decide no worse than pass 1,
+# because an anchor that is already right gets no correction whatever the
+# weights.
+[[extra_bench]]
+top      = "weak_apri_tb"
+files    = ["tb/weak_apri_tb.sv"]
+plusargs = ["+slot=0", "+slot=1", "+slot=2"]
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 
