@@ -352,15 +352,15 @@ own-checks: final
 
 # ECO revision: hold and transition repair on the routed base, in a build
 # folder of its own (flow/eco.mk).
-.PHONY: eco eco-gds eco-touch eco-touch-bad check-clock-tree-eco eco-checks signoff-eco
+.PHONY: eco eco-gds eco-touch eco-touch-bad eco-touch-bad-move eco-touch-bad-removed check-clock-tree-eco eco-checks signoff-eco
 
-eco eco-gds eco-touch eco-touch-bad check-clock-tree-eco:
+eco eco-gds eco-touch eco-touch-bad eco-touch-bad-move eco-touch-bad-removed check-clock-tree-eco:
 	$(FLOW) $@
 
 # The own checks on the ECO database and netlist
 eco-checks: eco
 	@status=0; \
-	for check in eco-touch eco-touch-bad check-clock-tree-eco; do \
+	for check in eco-touch eco-touch-bad eco-touch-bad-move eco-touch-bad-removed check-clock-tree-eco; do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check THREADS=$(THREADS) || { echo "MISS $$check"; status=1; }; \
 	done; \
 	for check in hold-buffers scan-shift; do \

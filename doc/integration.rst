@@ -424,9 +424,12 @@ round's extracted wires. The base's final views come from the same two
 stages run with the base's own limits on the finished base (its closing
 ECO). The ECO revision's netlist, placement and clock-tree structure are
 frozen. Clock buffers may be resized, and at most 2% of the instances may be
-added, resized or moved a few sites (``make eco-touch`` lists them). Ports,
-pins and outline are kept. The pin tables of sections 2 and 3 come out the
-same from both final databases, so the chip can take either revision. The
-logic is unchanged, and the ECO sign-off configuration checks it for
-equivalence against the base's synthesized netlist. The ECO's SDC and
-Liberty views are written with its own hold uncertainty and transition cap.
+added, resized or moved a few sites. A resized or moved cell ends at most
+10 sites (4.6 um) along its row and one row from its place in the base, and
+no cell of the base is removed. ``make eco-touch`` lists the touched cells
+and checks these limits. Ports, pins and outline are kept. The pin tables of
+sections 2 and 3 come out the same from both final databases, so the chip
+can take either revision. The logic is unchanged, and the ECO sign-off
+configuration checks it for equivalence against the base's synthesized
+netlist. The ECO's SDC and Liberty views are written with its own hold
+uncertainty and transition cap.

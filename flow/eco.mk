@@ -6,7 +6,12 @@ BUILD_ECO       ?= $(ROOT)/build/eco
 BASE_DB         ?= $(BUILD)/final.odb
 TOUCH_LIMIT_PCT ?= 2
 
-.PHONY: eco eco-gds eco-touch eco-touch-bad check-clock-tree-eco
+# A resized or moved cell of the base ends at most this far from its place
+# in the base revision (10 sites is 4.6 um).
+ECO_MOVE_SITES  ?= 10
+ECO_MOVE_ROWS   ?= 1
+
+.PHONY: eco eco-gds eco-touch eco-touch-bad eco-touch-bad-move eco-touch-bad-removed check-clock-tree-eco
 
 # ==========================================================================
 # Content stamps
@@ -39,10 +44,11 @@ eco_openroad = cd $(ROOT) && $(1) BUILD=$(BUILD) THREADS=$(THREADS) openroad -no
 # first/. Its route can leave a few nets over 1.0 ns, laid longer than the
 # repair's estimate, that the repair did not touch. The second round
 # repairs those on the first round's extracted wires at 5% and writes the
-# revision's final views.
+# revision's final views. Both rounds hold the moves against the base.
 ECO_FIRST  := $(BUILD_ECO)/first
-ECO_ROUND1 = BUILD_ECO=$(ECO_FIRST) BASE_DATABASE=$(BASE_DB) ECO_NAME=eco
-ECO_ROUND2 = BUILD_ECO=$(BUILD_ECO) BASE_DATABASE=$(ECO_FIRST)/final.odb ECO_NAME=touchup ECO_REPAIR_MARGIN=5
+ECO_BOUND  = ECO_ORIGIN_DATABASE=$(BASE_DB) ECO_MOVE_SITES=$(ECO_MOVE_SITES) ECO_MOVE_ROWS=$(ECO_MOVE_ROWS)
+ECO_ROUND1 = BUILD_ECO=$(ECO_FIRST) BASE_DATABASE=$(BASE_DB) ECO_NAME=eco $(ECO_BOUND)
+ECO_ROUND2 = BUILD_ECO=$(BUILD_ECO) BASE_DATABASE=$(ECO_FIRST)/final.odb ECO_NAME=touchup ECO_REPAIR_MARGIN=5 $(ECO_BOUND)
 
 $(ECO_FIRST)/eco_repaired.odb: $(BUILD_ECO)/stamps/eco.md5 $(BASE_DB) $(KIT)
 	@mkdir -p $(ECO_FIRST)/logs
@@ -95,7 +101,8 @@ define eco_check_bad
 endef
 
 ECO_TOUCH = cd $(ROOT) && BASE_DATABASE=$(BASE_DB) ECO_DATABASE=$(BUILD_ECO)/final.odb TOUCH_LIST=$(TOUCH_LIST) \
-	TOUCH_LIMIT_PCT=$(TOUCH_LIMIT_PCT) $(CHECK_ENV) openroad -no_init -no_splash -exit -threads 1 scripts/eco_touch.tcl
+	TOUCH_LIMIT_PCT=$(TOUCH_LIMIT_PCT) ECO_MOVE_SITES=$(ECO_MOVE_SITES) ECO_MOVE_ROWS=$(ECO_MOVE_ROWS) \
+	$(CHECK_ENV) openroad -no_init -no_splash -exit -threads 1 scripts/eco_touch.tcl
 
 eco-touch: TOUCH_LIST = $(BUILD_ECO)/reports/eco_touch.txt
 eco-touch: $(BUILD_ECO)/final.odb
@@ -106,6 +113,18 @@ eco-touch-bad: TOUCH_LIST = $(BUILD_ECO)/reports/eco_touch_bad.txt
 eco-touch-bad: CHECK_ENV = CHECK_DAMAGE=tests/cases/eco_touch_bad.tcl
 eco-touch-bad: $(BUILD_ECO)/final.odb
 	$(call eco_check_bad,eco_touch,$(BUILD_ECO)/logs/eco_touch_bad.log,$(ECO_TOUCH),^FAIL eco_touch: [0-9]+ of [0-9]+ base cells touched)
+
+# tests/cases/eco_touch_bad_move.tcl moves one cell 12 sites along its row.
+eco-touch-bad-move: TOUCH_LIST = $(BUILD_ECO)/reports/eco_touch_bad_move.txt
+eco-touch-bad-move: CHECK_ENV = CHECK_DAMAGE=tests/cases/eco_touch_bad_move.tcl
+eco-touch-bad-move: $(BUILD_ECO)/final.odb
+	$(call eco_check_bad,eco_touch,$(BUILD_ECO)/logs/eco_touch_bad_move.log,$(ECO_TOUCH),^FAIL eco_touch: 1 resized or moved cells beyond the bound.* at 12 sites)
+
+# tests/cases/eco_touch_bad_removed.tcl removes one cell.
+eco-touch-bad-removed: TOUCH_LIST = $(BUILD_ECO)/reports/eco_touch_bad_removed.txt
+eco-touch-bad-removed: CHECK_ENV = CHECK_DAMAGE=tests/cases/eco_touch_bad_removed.tcl
+eco-touch-bad-removed: $(BUILD_ECO)/final.odb
+	$(call eco_check_bad,eco_touch,$(BUILD_ECO)/logs/eco_touch_bad_removed.log,$(ECO_TOUCH),^FAIL eco_touch: 1 base cells removed)
 
 # ==========================================================================
 # Clock tree

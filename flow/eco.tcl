@@ -37,6 +37,37 @@ read_spef -corner ss ${spef}_ss.spef
 
 set base_cells [cell_record $block]
 
+# The ECO revision bounds the moves of the base's cells against the base
+# revision's database over both rounds, ECO_ORIGIN_DATABASE. The second
+# round's own base is the first round's result. The base's closing ECO
+# runs without a bound.
+set move_bound {}
+set origin_cells {}
+if {$eco_limits eq "reliability"} {
+    foreach name {ECO_ORIGIN_DATABASE ECO_MOVE_SITES ECO_MOVE_ROWS} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            fail "$name is not set"
+        }
+    }
+    set move_bound [list $::env(ECO_MOVE_SITES) $::env(ECO_MOVE_ROWS)]
+    set origin_database $::env(ECO_ORIGIN_DATABASE)
+    if {[file normalize $origin_database] eq [file normalize $base_database]} {
+        set origin_cells $base_cells
+    } else {
+        if {![file exists $origin_database]} {
+            fail "no origin database $origin_database"
+        }
+        set origin_db [odb::dbDatabase_create]
+        odb::read_db $origin_db $origin_database
+        if {[$origin_db getChip] eq "NULL"} {
+            fail "$origin_database holds no block"
+        }
+        set origin_cells [cell_record [[$origin_db getChip] getBlock]]
+        odb::dbDatabase_destroy $origin_db
+    }
+    puts "move bound: [lindex $move_bound 0] sites, [lindex $move_bound 1] rows from $origin_database"
+}
+
 # The base's timing, each mode and corner in a session of its own
 set before [read_timing $base_database [file rootname $base_database] $eco_build/reports/${eco_name}_base_timing]
 
@@ -304,9 +335,11 @@ if {$eco_limits eq "reliability"} {
 
 # The ECO keeps setup at or above zero at ss. A base that misses it is
 # repaired here in func, before hold, 0.1 ns past zero on the base's wires.
+# Setup repair keeps every buffer, since the frozen netlist allows no cell
+# to be removed.
 set eco_setup_margin 0.1
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -skip_buffer_removal
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # ==========================================================================
@@ -351,17 +384,13 @@ read_spef_unchanged ss ${spef}_ss.spef $eco_build/reports/${eco_name}_kept_ss.sp
 dict set setup setup_after_hold [setup_reading]
 if {[setup_worse [dict get $setup setup_before] [dict get $setup setup_after_hold]]} {
     set cells [cell_record $block]
-    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes $repair_passes -skip_buffer_removal
     dict set setup setup_changed [cells_changed $block $cells]
 }
 dict set setup setup_after [setup_reading]
 
 set lines [hold_repair_lines [keep_hold_figures $eco_name $hold $setup]]
 puts $lines
-set out [open $eco_build/reports/${eco_name}_repair.rpt w]
-puts $out $lines
-puts $out [exec cat $eco_build/reports/${eco_name}_hold.rpt]
-close $out
 
 dict for {name net} $clock_nets {
     $net setDoNotTouch 0
@@ -371,7 +400,16 @@ dict for {name net} $clock_nets {
 # Legalization
 # ==========================================================================
 
-legalize_changed $block $base_cells
+# A reverted resize can leave a violation that the repair had mended. The
+# second round repairs on the first round's result, and the final timing
+# reading shows what is left.
+set legalization [legalize_changed $block $base_cells $move_bound $origin_cells]
+
+set out [open $eco_build/reports/${eco_name}_repair.rpt w]
+puts $out $lines
+puts $out $legalization
+puts $out [exec cat $eco_build/reports/${eco_name}_hold.rpt]
+close $out
 
 # ==========================================================================
 # Guides of the touched nets

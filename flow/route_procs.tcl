@@ -33,6 +33,23 @@ proc unlock_cells {cells} {
     }
 }
 
+# Distance of a cell from a place {master x y orient}: sites and rows,
+# and whether its orientation is the one its row takes, which is the
+# place's own or, in a row of the other orientation, its mirror about x.
+proc cell_move {inst place site_width row_height row_orients} {
+    lassign $place master base_x base_y base_orient
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set sites [expr {abs($x - $base_x) / $site_width}]
+    set rows  [expr {abs($y - $base_y) / $row_height}]
+    set expected $base_orient
+    if {[dict exists $row_orients $y] && [dict exists $row_orients $base_y]
+        && [dict get $row_orients $y] ne [dict get $row_orients $base_y]} {
+        set expected [dict get {R0 MX MX R0 MY R180 R180 MY} $base_orient]
+    }
+    return [list $sites $rows [expr {$orient eq $expected}]]
+}
+
 # Only cells that are new or have a new master move. The tie cells are
 # padded by a site while the cells are legalized, and every cell is then
 # checked against that padding. Fill and antenna repair on a routed
@@ -40,23 +57,175 @@ proc unlock_cells {cells} {
 # database the check can fail on cells that nothing moved. The placement is
 # then checked again with the padding off, which still fails on any overlap
 # or off-site cell.
-proc legalize_changed {block record} {
+#
+# bound {sites rows} holds each cell of origin (the revision's base, the
+# record by default) that is resized or moved within that many sites and
+# rows of its place there. Added cells are free. The placer searches a
+# window of that size round each cell, and a cell that it can't place
+# there, or that ends beyond the bound, gets its master and place of the
+# record back and is locked. The others are then legalized again. Added
+# cells left without a site in their window are placed last with no window.
+# Returns the summary line.
+proc legalize_changed {block record {bound {}} {origin {}}} {
+    if {![dict size $origin]} {
+        set origin $record
+    }
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set row_orients [dict create]
+    foreach row [$block getRows] {
+        dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+
     set unchanged {}
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $record $name] && [lindex [dict get $record $name] 0] eq [[$inst getMaster] getName]} {
             lappend unchanged $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend changed $inst
         }
     }
+    set bounded {}
+    foreach inst $changed {
+        if {[dict exists $origin [$inst getName]]} {
+            lappend bounded $inst
+        }
+    }
+
+    # The placer takes its window in whole microns, which it rounds down to
+    # sites and rows. A window wider than the bound is held by the check
+    # after each pass.
+    set window {}
+    if {[llength $bound]} {
+        lassign $bound bound_sites bound_rows
+        set window [list [expr {max(1, int(ceil(double($bound_sites) * $site_width / $dbu)))}] \
+                         [expr {max(1, int(ceil(double($bound_rows) * $row_height / $dbu)))}]]
+    }
+
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     set locked [lock_cells $unchanged]
-    detailed_placement
+    set reverted {}
+    if {![llength $bound]} {
+        detailed_placement
+    }
+    set passes 20
+    for {set pass 1} {[llength $bound]} {incr pass} {
+        # Each pass starts every bounded cell at its place in the record, to
+        # centre its window there. A new master keeps the cell's origin,
+        # which for a cell mirrored about y is its right edge, so a resized
+        # cell is otherwise off its place by the change in width.
+        foreach inst $bounded {
+            set name [$inst getName]
+            if {$inst in $reverted || ![dict exists $record $name]} continue
+            lassign [dict get $record $name] master x y orient
+            $inst setOrient $orient
+            $inst setLocation $x $y
+        }
+
+        # A cell with no site in its window fails the whole run (DPL-0036),
+        # after the others are placed. The failed cells are named in DPL-0035.
+        set failed {}
+        if {[catch {tee -variable messages "detailed_placement -max_displacement {$window}"} error]} {
+            foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)\s*$} $messages] {
+                dict set failed $name 1
+            }
+            if {![dict size $failed]} {
+                fail "legalization: $error"
+            }
+        }
+
+        # The placer gives every cell its row's own orientation. Cells of
+        # the origin keep their mirror about y, so that one left in place or
+        # moved along its row keeps its orientation. A new orientation
+        # keeps the origin, not the corner, so the corner is set again.
+        foreach inst $bounded {
+            if {$inst in $reverted} continue
+            set base_orient [lindex [dict get $origin [$inst getName]] 3]
+            set orient [$inst getOrient]
+            if {$base_orient in {MY R180} && $orient in {R0 MX}} {
+                set location [$inst getLocation]
+                $inst setOrient [dict get {R0 MY MX R180} $orient]
+                $inst setLocation {*}$location
+            }
+        }
+
+        set beyond {}
+        foreach inst $bounded {
+            lassign [cell_move $inst [dict get $origin [$inst getName]] $site_width $row_height $row_orients] \
+                sites rows orient_kept
+            if {[dict exists $failed [$inst getName]] || $sites > $bound_sites || $rows > $bound_rows
+                || !$orient_kept} {
+                lappend beyond $inst
+            }
+        }
+        set stuck {}
+        foreach inst $beyond {
+            if {$inst in $reverted} {
+                lappend stuck [$inst getName]
+            }
+        }
+        if {[llength $stuck]} {
+            fail "legalization: [llength $stuck] cells are beyond $bound_sites sites or $bound_rows rows\
+                at their place in the record, [lindex $stuck 0] first"
+        }
+
+        # Added cells without a site in their window
+        if {![llength $beyond]} {
+            if {[dict size $failed]} {
+                set held [lock_cells $bounded]
+                detailed_placement
+                unlock_cells $held
+                puts "legalization pass $pass: [dict size $failed] added cells placed with no window"
+            }
+            break
+        }
+        if {$pass == $passes} {
+            fail "legalization: [llength $beyond] cells still beyond $bound_sites sites or $bound_rows rows\
+                after $passes passes"
+        }
+
+        # Back to the record, locked
+        foreach inst $beyond {
+            set name [$inst getName]
+            lassign [dict get [expr {[dict exists $record $name] ? $record : $origin}] $name] master x y orient
+            set base_master [[ord::get_db] findMaster $master]
+            if {$base_master eq "NULL" || ![$inst swapMaster $base_master]} {
+                fail "legalization: $name can't take its base master $master back"
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            lappend reverted $inst
+        }
+        puts "legalization pass $pass: [llength $beyond] cells beyond the bound reverted to their base size and place"
+    }
     unlock_cells $locked
+
     if {[catch {check_placement} message]} {
         set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
         check_placement
         puts "legalization: padding check failed ($message); placement legal without the tie-cell padding"
     }
+
+    set largest_sites 0
+    set largest_rows 0
+    foreach inst $bounded {
+        lassign [cell_move $inst [dict get $origin [$inst getName]] $site_width $row_height $row_orients] sites rows
+        set largest_sites [expr {max($largest_sites, $sites)}]
+        set largest_rows  [expr {max($largest_rows, $rows)}]
+    }
+    set summary [format "legalization: %d cells legalized, %d reverted to their base size and place,\
+        largest move %d sites and %d rows" [llength $changed] [llength $reverted] $largest_sites $largest_rows]
+    if {[llength $bound]} {
+        append summary " (bound $bound_sites sites, $bound_rows rows)"
+    }
+    puts $summary
+    return $summary
 }
 
 # ==========================================================================

@@ -3,15 +3,16 @@
 # ==========================================================================
 
 # Run from the root: BASE_DATABASE=FILE ECO_DATABASE=FILE TOUCH_LIST=FILE
-# openroad -exit scripts/eco_touch.tcl. CHECK_DAMAGE may name a script that
-# spoils the ECO database first (a test case).
+# ECO_MOVE_SITES=N ECO_MOVE_ROWS=N openroad -exit scripts/eco_touch.tcl
+# (flow/eco.mk sets the bound). CHECK_DAMAGE may name a script that spoils
+# the ECO database first (a test case).
 
 proc fail {message} {
     puts "FAIL eco_touch: $message"
     exit 1
 }
 
-foreach name {BASE_DATABASE ECO_DATABASE TOUCH_LIST} {
+foreach name {BASE_DATABASE ECO_DATABASE TOUCH_LIST ECO_MOVE_SITES ECO_MOVE_ROWS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -20,6 +21,13 @@ set base_database $::env(BASE_DATABASE)
 set eco_database  $::env(ECO_DATABASE)
 set touch_list    $::env(TOUCH_LIST)
 set limit         [expr {[info exists ::env(TOUCH_LIMIT_PCT)] ? $::env(TOUCH_LIMIT_PCT) : 2}]
+set bound_sites   $::env(ECO_MOVE_SITES)
+set bound_rows    $::env(ECO_MOVE_ROWS)
+foreach value [list $limit $bound_sites $bound_rows] {
+    if {![string is double -strict $value] || $value < 0} {
+        fail "limit $value is not a number"
+    }
+}
 
 foreach database [list $base_database $eco_database] {
     if {![file readable $database]} {
@@ -76,13 +84,22 @@ if {!$base_count} {
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
+set row_orients [dict create]
+foreach row [$block getRows] {
+    dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
 
 # ==========================================================================
 # Touches
 # ==========================================================================
 
+# A resized or moved cell stays within the bound, in its base orientation,
+# or in its mirror about x in a row of the other orientation.
 set touches {}
 set counts [dict create added 0 resized 0 moved 0 removed 0]
+set beyond {}
+set largest_sites 0
+set largest_rows 0
 foreach inst [$block getInsts] {
     if {![counted $inst]} continue
     set name   [$inst getName]
@@ -106,11 +123,29 @@ foreach inst [$block getInsts] {
     } elseif {$moved} {
         lappend touches [list $name moved $base_master $master $sites $rows]
         dict incr counts moved
+    } else {
+        continue
+    }
+
+    set expected $base_orient
+    if {[dict exists $row_orients $y] && [dict exists $row_orients $base_y]
+        && [dict get $row_orients $y] ne [dict get $row_orients $base_y]} {
+        set expected [expr {[dict exists {R0 MX MX R0 MY R180 R180 MY} $base_orient] ?
+            [dict get {R0 MX MX R0 MY R180 R180 MY} $base_orient] : $base_orient}]
+    }
+    set sites [expr {abs($sites)}]
+    set rows  [expr {abs($rows)}]
+    set largest_sites [expr {max($largest_sites, $sites)}]
+    set largest_rows  [expr {max($largest_rows, $rows)}]
+    if {$sites > $bound_sites || $rows > $bound_rows || $orient ne $expected} {
+        set excess [expr {max(double($sites) / max($bound_sites, 1), double($rows) / max($bound_rows, 1))}]
+        lappend beyond [list $excess $name $sites $rows $orient $expected]
     }
 }
 
 # Cells left in the base record were removed, which a frozen netlist does
 # not allow. They count as touches and are listed.
+set removed [lsort [dict keys $base_cells]]
 dict for {name record} $base_cells {
     lappend touches [list $name removed [lindex $record 0] - - -]
     dict incr counts removed
@@ -137,9 +172,36 @@ dict for {kind count} $counts {
     puts [format "%-17s %8d" $kind $count]
 }
 puts [format "touched           %8d  %.2f %% (limit %s %%)" $touched $share $limit]
+puts [format "largest move      %8d sites, %d rows (bound %s sites, %s rows)" \
+    $largest_sites $largest_rows $bound_sites $bound_rows]
 puts "list              $touch_list"
 
+# ==========================================================================
+# Verdict
+# ==========================================================================
+
+set failures {}
 if {$share > $limit} {
-    fail [format "%d of %d base cells touched (%.2f %%), limit %s %%" $touched $base_count $share $limit]
+    lappend failures [format "%d of %d base cells touched (%.2f %%), limit %s %%" $touched $base_count $share $limit]
 }
-puts [format "PASS eco_touch: %d of %d base cells touched (%.2f %%, limit %s %%)" $touched $base_count $share $limit]
+if {[llength $removed]} {
+    lappend failures [format "%d base cells removed, which the frozen netlist does not allow: %s" \
+        [llength $removed] [join [lrange $removed 0 4] ", "][expr {[llength $removed] > 5 ? ", ..." : ""}]]
+}
+if {[llength $beyond]} {
+    lassign [lindex [lsort -real -decreasing -index 0 $beyond] 0] excess name sites rows orient expected
+    set worst [format "%s at %d sites and %d rows" $name $sites $rows]
+    if {$orient ne $expected} {
+        append worst " in $orient for $expected"
+    }
+    lappend failures [format "%d resized or moved cells beyond the bound of %s sites and %s rows, worst %s" \
+        [llength $beyond] $bound_sites $bound_rows $worst]
+}
+foreach message $failures {
+    puts "FAIL eco_touch: $message"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts [format "PASS eco_touch: %d of %d base cells touched (%.2f %%, limit %s %%), largest move %d sites and %d rows (bound %s sites, %s rows)" \
+    $touched $base_count $share $limit $largest_sites $largest_rows $bound_sites $bound_rows]
