@@ -14,8 +14,8 @@ check_constraints
 # Scan flops
 # ==========================================================================
 
-# Every flop becomes its scan twin here, before the utilization is read,
-# so that it counts the scan netlist.
+# Every flop becomes its scan twin here, before the die is sized, so that
+# the utilization counts the scan netlist.
 scan_replace
 
 set block [ord::get_db_block]
@@ -54,29 +54,37 @@ if {$macro_count != 9} {
     fail "expected 9 SRAMs, found $macro_count"
 }
 
-# The core keeps its frozen outline. The first row is chosen so that a
-# macro flush with the south core edge and one flush with the north edge
-# both have their top edge near the routing offset above a multiple of the
-# pitch.
+# All instance area over the core: cells + macros + taps = u x core, with
+# the taps a share of the core outside the macros.
+set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+
+# Rows start on a multiple of the row height from the die origin. The first
+# row and the row count are chosen so that a macro flush with the south core
+# edge and one flush with the north edge both have their top edge near the
+# routing offset above a multiple of the pitch.
 proc top_error {top} {
     set rest [expr {fmod($top - $::top_edge_offset + 1000 * $::top_edge_pitch, $::top_edge_pitch)}]
     return [expr {min($rest, $::top_edge_pitch - $rest)}]
 }
 
+set rows [expr {round($core_height / $row_height)}]
 set first_row [expr {int(ceil($die_margin / $row_height))}]
 set best_error 1e9
 for {set k $first_row} {$k < $first_row + 6} {incr k} {
-    set south [expr {$k * $row_height}]
-    set north [expr {($k + $frozen_core_rows) * $row_height}]
-    set error [expr {max([top_error [expr {$south + $macro_height}]], [top_error $north])}]
-    if {$error < $best_error - 1e-6} {
-        set best_error $error
-        set core_south $south
+    for {set n [expr {$rows - 4}]} {$n <= $rows + 4} {incr n} {
+        set south [expr {$k * $row_height}]
+        set north [expr {($k + $n) * $row_height}]
+        set error [expr {max([top_error [expr {$south + $macro_height}]], [top_error $north])}]
+        if {$error < $best_error - 1e-6} {
+            set best_error $error
+            set best_rows $n
+            set core_south $south
+        }
     }
 }
-set best_rows   $frozen_core_rows
-set core_height [expr {$frozen_core_rows * $row_height}]
-set core_width  $frozen_core_width
+set core_height [expr {$best_rows * $row_height}]
+set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set core_west   [expr {$site_width * ceil($die_margin / $site_width)}]
 set core_north  [expr {$core_south + $core_height}]
 set core_east   [expr {$core_west + $core_width}]

@@ -30,12 +30,6 @@ set die_margin       12.0
 set top_edge_pitch   6.9
 set top_edge_offset  0.8
 
-# The core outline is frozen with the first signed netlist (3271.06 um by
-# 757 rows). A later netlist keeps it, so the macro rows, the pins and the
-# tree stand where they were, and its utilization is the figure that results.
-set frozen_core_width 3271.06
-set frozen_core_rows  757
-
 # The figure at global placement, before any repair buffer, may stand this
 # far below or above the target.
 set utilization_tolerance {0.01 0.01}
