@@ -62,6 +62,10 @@ set row_gap          60.0
 set centre_channel   80.0
 set min_channel      60.0
 set macro_halo       4.0
+# Rows are cut one global-routing cell (6.9 um) above and below a macro. A
+# macro's top edge lies 0.8 um into such a cell, which leaves the cell
+# almost no vertical track, and cell pins placed in it overflow there.
+set macro_halo_y     6.9
 # Channels narrower than this between side-by-side macros get a soft
 # blockage, so that the placer leaves them to routing and repair buffers.
 set soft_channel     80.0

@@ -6,7 +6,7 @@ source flow/load.tcl
 load_stage 2_3_pins
 
 tapcell -distance 14 -tapcell_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 
 # ==========================================================================
 # Closed strip
