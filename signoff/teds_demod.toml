@@ -127,6 +127,25 @@ modes  = ["func"]
 reason = "asynchronous core reset, synchronized by u_core_reset"
 
 # ==========================================================================
+# Registers that synthesis ties or merges
+# ==========================================================================
+
+# Every Gray level of the hard symbol is odd (1, 3, 5 or 7 in magnitude), so
+# synthesis ties bit 0 of the level registers, of their copies and of their
+# squares, and bit 1 of the sum of two odd squares, to 1. Bit 0 of a
+# product of an anchor operand with a level is then that operand's bit 0,
+# so the two products of one operand share one register. The rtl check
+# pairs none of these; what they feed rests on its random runs.
+[[retimed]]
+registers = ["cnt_level_i[0]", "cnt_level_q[0]",
+             "u_anchor_est.level_late_i[0]", "u_anchor_est.level_late_q[0]",
+             "u_anchor_est.symbol_mid[0]", "u_anchor_est.symbol_mid[4]",
+             "u_anchor_est.square_i[0]", "u_anchor_est.square_q[0]", "u_anchor_est.square_sum[1]",
+             "u_anchor_est.hl_iq[0]", "u_anchor_est.hl_qi[0]",
+             "u_anchor_est.vp_iq[0]", "u_anchor_est.vp_qi[0]"]
+reason = "synthesis ties bits of the odd Gray level to 1 and merges bit 0 of the products with a level"
+
+# ==========================================================================
 # Structure
 # ==========================================================================
 
