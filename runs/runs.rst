@@ -65,6 +65,10 @@ parasitics in r07. Hold is at ff.
                               gated, power read
    r25   a1f0943  10          closing ECO          +0.035    0.0        +0.038    --              --   --          66,659
                               (1.1 netlist)
+   r26   56096d0  10          global route,        -0.136    -0.1       --        18 (GR)         --   --          51,710
+                              mended trials
+   r27   5b1690b  10          sign-off (GDS),      +0.159    0.0        +0.045    23 (GR)         0    394,722     51,701
+                              both revisions
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -153,6 +157,12 @@ wires; its DRC column is the router's count.
 Run r25 (record r25) is release 1.1's netlist from the tree stage through
 the closing ECO with hold repaired one corner a session; its timing is the
 closing ECO's own read, one mode and corner a session, extracted.
+Run r26 (record r26) is the set of trials that took the mended netlist to
+the global route on release 1.1's outline and on the outline sized again;
+its row gives the sized outline with the row cut, read at the global route
+stage. Run r27 (record r27) is ``make signoff`` of both revisions of the
+mended netlist; its row gives the base's sign-off figures, and its
+overflow is that of the shift-mode stage's second session.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed
