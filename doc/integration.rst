@@ -10,17 +10,22 @@ teds_demod: Integration Datasheet
 ==============
 
 ``teds_demod`` is the slot demodulator of the TEDS base-station baseband ASIC.
-It is one flat sky130hd block of 66,659 cells after synthesis (run r17) and
-nine 512x32 SRAMs on a die of 3,295.9 um by 2,090.1 um, clocked at 12.0 ns. Signals route on met1
+It is one flat sky130hd block of 51,701 cells after synthesis (run r27) and
+nine 512x32 SRAMs on a die of 3,273.8 um by 2,054.7 um, clocked at 12.0 ns. Signals route on met1
 to met4, and met5 carries the chip's power straps. Its function is given in
 the teds_demod Slot Demodulator Datasheet and its ports, registers and
 transfer rules in the teds_demod Interface Datasheet.
 
-Two revisions are delivered with the same outline and pins, and both are
-signed off. The base revision goes to the engineering-sample shuttle and the
-ECO revision, which repairs hold and transition on the routed base, goes to
-production (section 9). Their databases and views are described in
-section 8.
+Two revisions are delivered with the same outline and pins. The base
+revision goes to the engineering-sample shuttle and the ECO revision, which
+repairs hold and transition on the routed base, goes to production
+(section 9). Their databases and views are described in section 8. This
+datasheet gives the databases of run r27, the first layout of the current
+RTL, and neither is signed off yet: sign-off fails on two cells beyond the
+well-tap distance in both revisions, one antenna net in the base and 14
+pins over 1.0 ns of transition in the ECO revision, and the routed clock
+skew misses its limit (section 4). The signed databases of release 1.1
+are described in this datasheet as of commit c4d26b3.
 
 2. Pins
 =======
@@ -29,11 +34,11 @@ Each interface sits on the edge that faces its partner. Side pins are on
 met3. South pins may use met2 or met4, and the pin placer put every south pin
 on met2. Pins are kept at least two routing tracks apart. Positions are pin
 centres in um along the edge from the south-west die corner, that is x on the
-south edge and y on the side edges. The core spans 12.42 um to 3,283.48 um in
-x and 19.04 um to 2,078.08 um in y.
+south edge and y on the side edges. The core spans 12.42 um to 3,261.40 um in
+x and 19.04 um to 2,042.72 um in y.
 
 flow/pins.tcl derives the span of each interface from the core and the SRAM
-rows. The spans on the outline of run r17 are given in the next table.
+rows. The spans on the outline of run r27 are given in the next table.
 
 .. table:: Pin spans
 
@@ -41,9 +46,9 @@ rows. The spans on the outline of run r17 are given in the next table.
    Pins                                    Edge   Layers      Allowed span um
    ======================================  =====  ==========  ===================
    ``clk``, ``rst_n``, ``aclk_phase``      south  met2, met4  17.42 to 72.42
-   ``s_axi_*``, ``irq``                    south  met2, met4  82.42 to 1,103.66
+   ``s_axi_*``, ``irq``                    south  met2, met4  82.42 to 1,081.58
    ``scan_*``, ``test_mode``               west   met3        39.04 to 415.58
-   ``fe_*``                                west   met3        455.58 to 1,641.54
+   ``fe_*``                                west   met3        455.58 to 1,606.18
    ``apri_*``                              east   met3        469.04 to 674.04
    ``llr_*``                               east   met3        684.04 to 919.04
    ======================================  =====  ==========  ===================
@@ -52,7 +57,7 @@ The AXI span ends 10 um short of the south SRAM row, and the decoder pins lie
 in the lower half of the logic band so that their registers stay near the
 clock trunk.
 
-The placed pins are read from the base revision's final database (run r17)
+The placed pins are read from the base revision's final database (run r27)
 by scripts/pin_table.tcl, which writes the tables below. The next table
 gives the pins of each side with the size of their shapes.
 
@@ -74,7 +79,7 @@ every signal pin.
 The AXI inputs that the block does not read (``s_axi_araddr[0:1]``,
 ``s_axi_awaddr[0:1]``, ``s_axi_wdata[21:31]`` and ``s_axi_wstrb[3]``) sit
 together at the west end of the AXI span. The ECO revision's final database
-(run r19) gives the same tables. The exact pin shapes are in the LEF view.
+(run r27) gives the same tables. The exact pin shapes are in the LEF view.
 
 3. Supplies
 ===========
@@ -95,7 +100,7 @@ The met5 straps are the block's supply pins. They cross the core from west
 to east, and ``VSS`` and ``VDD`` alternate from the south core edge, with
 ``VSS`` lowest. The next table gives each net's pin shapes and straps by
 layer, as scripts/pin_table.tcl reads them from the base revision's final
-database (run r17).
+database (run r27).
 
 .. include:: integration_pins.inc
    :start-after: .. begin supply pins
@@ -106,13 +111,13 @@ direction of its layer. The pitch is between lines of one net. The met4 lines
 are cut into several shapes at the SRAMs, and a few of them stand off the
 pitch beside the macros (the count in brackets gives the spacings at the
 pitch). The met2 and met3 pads of the via stacks are left out of the table.
-Every met5 strap is also a pin shape. In run r17, 61 of the ``VSS`` straps
-end at 3,283.59 um and the others at 3,283.48 um. The ECO revision's final
-database (run r19) gives the same table.
+Every met5 strap is also a pin shape, and every strap ends at the core's
+east edge, 3,261.40 um. The ECO revision's final database (run r27) gives
+the same table.
 
 The chip's met5 straps continue the block's at the same pitch and must land
-on the met5 pins of the LEF view. The pins end 12.42 um inside the west die
-edge and 12.31 um or 12.42 um inside the east edge, and the LEF view
+on the met5 pins of the LEF view. The pins end 12.42 um inside the west and
+the east die edge, and the LEF view
 obstructs met5 over the whole outline, these gaps included. The block has no
 met5 shape other than its straps, so a chip strap carried across a gap to
 its pin meets only the obstruction of the abstract.
@@ -138,30 +143,31 @@ registered once on ``clk``. The clocks are listed in the next table.
 with no synchronizer. The constraints drive ``clk`` from a ``clkbuf_8``.
 
 The front end and the decoder balance their port registers against the
-block's insertion delay. The next table gives the routed figures of run r17,
+block's insertion delay. The next table gives the routed figures of run r27,
 with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
 nominal at tt), over every register and SRAM clock pin in func mode
 (``make check-clock-tree-final``). The SRAM clock pins rest on a
 typical-only timing view, so figures that include them are estimates. The
-ECO revision (run r19) moves the latest pin 13 ps later at ss (3.470 ns,
-skew 0.574 ns).
+ECO revision (run r27) moves the latest pin 16 ps earlier at ss (3.267 ns,
+skew 0.615 ns).
 
-.. table:: Clock tree, run r17 routed
+.. table:: Clock tree, run r27 routed
 
    ======  ===========  ===========  ========  ================
    Corner  Earliest ns  Latest ns    Skew ns   Port registers
                                                from mean ns
    ======  ===========  ===========  ========  ================
-   ss      2.880        3.457        0.577     0.268
-   ff      1.040        1.272        0.232     0.138
-   tt      1.617        1.956        0.339     0.196
+   ss      2.660        3.283        0.623     0.325
+   ff      0.954        1.209        0.255     0.113
+   tt      1.478        1.866        0.388     0.175
    ======  ===========  ===========  ========  ================
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss, and 0.5 ns
-for the port registers about their mean at every corner. The register
-clock-pin slew at tt is 142 ps against a limit of 150 ps in run r17 (the
-sign-off command reads 141.9 ps), after the route repair stage split the
-two copies of the pipeline clock gate that gave 178 ps in run r12a.
+for the port registers about their mean at every corner. Run r27 misses the
+skew at ss by 23 ps (ECO revision 15 ps), since the taps behind chains of
+delay cells land early on extracted wires (signoff/pending). The register
+clock-pin slew at tt is 136 ps against a limit of 150 ps in run r27 (the
+sign-off command reads 136.3 ps).
 
 5. Port Budgets
 ===============
@@ -241,19 +247,18 @@ typical only, the power and the drop are estimates. The drop covers the
 block's grid up to its met5 pins. The drop along the chip's met5 straps adds
 to it.
 
-The worst drop of each rail in the sign-off runs of both revisions (run r17
-for the base, run r19 for the ECO revision) is given in the next table,
-against 1.80 V.
+The worst drop of each rail in the sign-off runs of both revisions (run r27)
+is given in the next table, against 1.80 V.
 
-.. table:: Static IR drop, runs r17 and r19
+.. table:: Static IR drop, run r27
 
    ========  ====  ========  =======  ======  =========================================================
    Revision  Rail  Power mW  Drop mV  Drop %  Worst point (um)
    ========  ====  ========  =======  ======  =========================================================
-   Base      VDD   118.33    0.800    0.044   ``clock_trunk_1`` (954.04, 636.48)
-   Base      VSS   118.33    0.751    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
-   ECO       VDD   118.69    0.799    0.044   ``clock_trunk_1`` (954.04, 636.48)
-   ECO       VSS   118.69    0.750    0.042   ``u_anchor_est.u_anchor_ram.u_macro`` (1,266.61, 1,048.33)
+   Base      VDD   94.45     0.602    0.033   ``clock_trunk_1`` (962.32, 625.60)
+   Base      VSS   94.45     0.645    0.036   ``u_anchor_est.u_anchor_ram.u_macro`` (1,255.57, 1,027.63)
+   ECO       VDD   94.66     0.598    0.033   ``clock_trunk_1`` (962.32, 625.60)
+   ECO       VSS   94.66     0.645    0.036   ``u_anchor_est.u_anchor_ram.u_macro`` (1,255.57, 1,027.63)
    ========  ====  ========  =======  ======  =========================================================
 
 The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). The flow reads a
@@ -266,23 +271,21 @@ it is an estimate. This includes the SRAM read paths in both Liberty views.
 8.1 Final Databases
 -------------------
 
-The final databases of release 1.1 were made by run r20, ``make signoff``
-on a clean clone of commit 320d48d from an empty build folder, which built
-both revisions to GDS in one run, signed both off (SIGNOFF PASS for
-``teds_demod`` and ``teds_demod_eco``, with the release bars) and wrote
-their views. The base database is byte for byte that of run r17
-(``make signoff`` of commit 9cb42f3), and the ECO revision's that of run
-r19 (the two ECO rounds of commit 5933fe1 on r17's base). The figures of
-this datasheet are read from the databases and sign-off reports of r17
-and r19. The databases are listed in the next table.
+The final databases of the current RTL were made by run r27, ``make
+signoff`` of commit 5b1690b with ``--record``, which built both revisions
+to GDS, ran the sign-off of each (SIGNOFF FAIL for ``teds_demod`` and
+``teds_demod_eco``, record r27) and wrote their views. It started from the
+global-route database of run r26, whose stage inputs were the same. The
+figures of this datasheet are read from the databases and sign-off reports
+of r27. The databases are listed in the next table.
 
 .. table:: Final databases
 
    ========  ===============  =========  ===================================  ===================
    Revision  Folder           Made by    Last stage                           sha256, first 16
    ========  ===============  =========  ===================================  ===================
-   Base      build/flow/      run r20    closing ECO, route (``make final``)  d01cb968660c4f11
-   ECO       build/eco/       run r20    ECO round 2, route (``make eco``)    8ee60be5e6a7442f
+   Base      build/flow/      run r27    closing ECO, route (``make final``)  906e23934b6b2beb
+   ECO       build/eco/       run r27    ECO round 2, route (``make eco``)    cc7aaed215bc346a
    ========  ===============  =========  ===================================  ===================
 
 Each last stage is flow/eco_route.tcl, which routes the nets that its repair
@@ -327,18 +330,19 @@ wire parasitics only (``PIN_CAP NONE``) in pF and ohm.
 
 The sign-off command extracts each database again with the same two rules
 files, and with the kit's nominal rules at tt. Its totals of wire capacitance
-in runs r17 and r19 are given in the next table, with the count of
+in run r27 are given in the next table, with the count of
 ``*D_NET`` entries of each revision's SPEF files. The ``*D_NET`` totals of
-those files, summed outside the flow, agree with the sign-off's figures to
-0.01 pF. No SPEF view is delivered at tt.
+those files were summed outside the flow for runs r17 and r19, where they
+agreed with the sign-off's figures to 0.01 pF; r27's were not summed. No
+SPEF view is delivered at tt.
 
-.. table:: Wire capacitance, sign-off of runs r17 and r19
+.. table:: Wire capacitance, sign-off of run r27
 
    ========  ======  ==============  ==============  ==============
    Revision  Nets    ss, maximum pF  ff, minimum pF  tt, nominal pF
    ========  ======  ==============  ==============  ==============
-   Base      69,749  549.32          451.86          510.15
-   ECO       69,831  550.73          452.97          511.32
+   Base      54,588  456.12          377.96          425.59
+   ECO       54,681  457.37          378.88          426.70
    ========  ======  ==============  ==============  ==============
 
 8.3 Views
@@ -379,7 +383,7 @@ is timed with the netlist, the SPEF and the SDC.
 
 The LEF view holds every port of the database with its shapes. It
 obstructs nwell, pwell, li1 and met1 to met5 over the full width and from
-the south edge up to y = 2,079.965 um, which leaves a strip 10.1 um high
+the south edge up to y = 2,045.25 um, which leaves a strip 9.47 um high
 along the north edge without obstruction. The flow places no metal fill, so
 the GDS holds none, and the sign-off DRC did not check density.
 
@@ -393,11 +397,11 @@ the integrator's SRAM views.
 Both targets end with a check that every file exists and is not empty, and
 that neither SDC holds a ``$`` or a ``source``, ``if`` or ``info exists``
 command outside brace-quoted object names. ``make check-views`` runs the check
-alone. In run r20, ``make views`` wrote the nine views of the base and
+alone. In run r27, ``make views`` wrote the nine views of the base and
 passed the check, and ``make eco-views`` wrote the nine views of the ECO
-revision and passed it, as in runs r17 and r19. The GDS,
-netlist and SPEF views are byte for byte the final files of their revision,
-and the LEF views of the two revisions are identical.
+revision and passed it. The GDS, netlist and SPEF views are copies of the
+final files of their revision, and the LEF views of the two revisions are
+identical.
 
 9. Revisions
 ============
@@ -411,8 +415,8 @@ shows.
    Revision  Use                         Database  Views             Hold         Max         Sign-off configuration
                                                                      uncertainty  transition
    ========  ==========================  ========  ================  ===========  ==========  ============================
-   Base      engineering-sample shuttle  run r20   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
-   ECO       production                  run r20   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
+   Base      engineering-sample shuttle  run r27   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
+   ECO       production                  run r27   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
    ========  ==========================  ========  ================  ===========  ==========  ============================
 
 The ECO revision is made on the base's routed database in two stages:
