@@ -150,15 +150,30 @@ extracted wires, as record r26 found. The scan shift (8 chains of 494 to
 passed on the base, with each bad input failing, and the hold-buffer and
 scan shift checks on the ECO revision. The views of both were written.
 
-6. Trial of a Closing Fix
-=========================
+6. Trials of a Closing Fix
+==========================
 
-A closing ECO with two additions was tried on a copy of r27's repaired
-base in a scratch checkout: a tap at the end of a row beside a hard
-blockage where no tap of the row lies within 14 um, and, for a net that the
-antenna rounds leave, a diode placed on the failing gate and legalized
-within 20 um and four rows. The tap was placed at (3260.94, 1621.12), but
-the check of the placement after fill then found one overlap, which was
-not traced. The gate diode was placed beside ``_89913_``, and the route
-from the net's guides gave the same 155 um of met1 and the same ratio.
-Neither change is in the flow.
+Two versions of the closing ECO with additions were run on a copy of
+r27's finished base in a scratch build folder (six threads), from
+checkouts that are not committed; neither change is in the flow.
+
+- Trial 1, on r27's repaired database (route stage only): a tap at the
+  end of each row beside a hard blockage where no tap of the row lies
+  within 14 um, placed on a free site after the antenna rounds; and, for a
+  net that the rounds leave, a diode placed on the failing gate and
+  legalized within 20 um and four rows. The tap went to (3260.94, 1621.12)
+  in ``ROW_589_5``. The gate diode was placed beside ``_89913_``, and the
+  route from the net's guides gave the same 155 um of met1 and the same
+  ratio (724.81).
+- Trial 2, both stages: the same tap, and in the repair stage each gate
+  pin over the antenna rule resized to the smallest larger cell of its
+  family whose input capacitance brings the ratio under the limit with a
+  20% margin. ``_89913_`` went from ``o21ai_0`` to ``o21ai_2`` and its pin
+  then read 0.82 of side-area ratio, but the route moved the long met1 run
+  to the scan input ``SCD`` of ``u_grid_store.read_word[1][25]``, which
+  read 798.44 after two diode rounds.
+
+In both trials the placement check after fill then stopped the stage with
+one overlap (DPL-0033). A session that added the same tap to the repaired
+database and placed fill passed the same check, so the overlap comes from
+a cell that the antenna rounds or the gate step placed; it was not traced.
