@@ -528,24 +528,25 @@ which is why every port is registered at its pin.
 The outline is a rectangle of about 1.6:1, wide east-west, fixed at RTL freeze.
 Starting utilization is the floorplan tool's figure: the area of every
 instance at the start of placement (scan netlist, taps and macros) over the
-core area. The next table gives the measured areas and the outline they
-give at 45%.
+core area. The next table gives the measured areas of the current RTL and
+the outline they give at 45% (floorplan check, run r27).
 
 .. table:: Outline
 
    ===============================  ==============  =======================================
    Item                             Area mm2        Source
    ===============================  ==============  =======================================
-   Scan netlist                     0.402           synthesis and scan swap (66,659 cells)
+   Scan netlist and taps            0.396           synthesis and scan swap (51,701 cells),
+                                                    one tap per 28 um of row outside the
+                                                    macros
    Macros                           2.561           nine macros of 683.1 um by 416.5 um
-   Taps                             0.068           one per 28 um of row outside the macros
-   Core at 45%                      6.735           3,271.1 um by 2,059.0 um
-   Die                              6.889           3,295.9 um by 2,090.1 um (1.58:1)
+   Core at 45%                      6.575           3,248.98 um by 2,023.68 um
+   Die                              6.727           3,273.82 um by 2,054.72 um (1.59:1)
    ===============================  ==============  =======================================
 
 The taps follow the free area, so they are counted on the core being sized
 (1.64% of the area outside the macros), not as a share of the cell area.
-Macros cover 38% of the core, and the standard cells fill about 10% of the
+Macros cover 39% of the core, and the standard cells fill about 10% of the
 area left to them. The die keeps 12 um or more outside the core on every edge
 for the tie-off routes to the outer rows' port-1 pins. The core height is
 rounded to whole rows so that the top edges of the macros on both core edges
