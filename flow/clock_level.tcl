@@ -179,3 +179,92 @@ proc level_clock_taps {taps estimate {overshoot 0.0}} {
             [get_property [get_pins [$inst getName]/A] arrival_max_rise] [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
     }
 }
+
+# ==========================================================================
+# Levelling on extracted wires
+# ==========================================================================
+
+# The delay cells in front of a tap, from the tap back to the trunk.
+proc tap_pads {tap} {
+    set pads {}
+    set driver [driver_of [tap_input $tap]]
+    while {[string match clock_pad_* [$driver getName]]} {
+        lappend pads $driver
+        set driver [driver_of [$driver findITerm A]]
+    }
+    return $pads
+}
+
+# The global route estimate reads a chain of delay cells up to 0.27 ns later
+# than its extracted wires, so a tree levelled on it comes out with the
+# padded taps early. On the extracted wires that the session has read, the
+# delay cells of the earliest taps are swapped for slower ones and those of
+# the latest for faster ones, one tap at a time, until the registers' clock
+# arrivals at ss lie within target. A swap is kept only where the tap stays
+# guard inside the present earliest and latest arrivals. Each swap is timed
+# on the same wires, so the nets of a swapped cell are routed again after.
+# Returns the number of cells swapped.
+proc level_taps_on_wires {taps target guard} {
+    global clock_pad_cells
+    set cells [dict keys $clock_pad_cells]
+    set pins_of {}
+    foreach tap $taps {
+        dict set pins_of [$tap getName] [tap_pins $tap]
+    }
+
+    set swapped 0
+    for {set round 1} {$round <= 20} {incr round} {
+        set spreads {}
+        foreach tap $taps {
+            dict set spreads [$tap getName] [tap_spread [dict get $pins_of [$tap getName]]]
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap spread [dict values $spreads] {lindex $spread 0}]]
+        set latest [tcl::mathfunc::max {*}[lmap spread [dict values $spreads] {lindex $spread 1}]]
+        puts [format "wire levelling round %d: %.3f to %.3f ns, skew %.3f ns" $round $earliest $latest \
+            [expr {$latest - $earliest}]]
+        if {$latest - $earliest <= $target} break
+
+        set changed 0
+        foreach tap $taps {
+            lassign [dict get $spreads [$tap getName]] early late
+            set pins [dict get $pins_of [$tap getName]]
+            if {$early < $latest - $target} {
+                set score_of {apply {{early late earliest latest guard} {
+                    expr {$late <= $latest - $guard ? $early : -Inf}
+                }}}
+                set best $early
+            } elseif {$late > $earliest + $target} {
+                set score_of {apply {{early late earliest latest guard} {
+                    expr {$early >= $earliest + $guard ? -$late : -Inf}
+                }}}
+                set best [expr {-$late}]
+            } else {
+                continue
+            }
+            set choice {}
+            foreach pad [tap_pads $tap] {
+                set name [$pad getName]
+                set master [[$pad getMaster] getName]
+                foreach cell $cells {
+                    if {$cell eq $master} continue
+                    replace_cell $name $cell
+                    lassign [tap_spread $pins] trial_early trial_late
+                    set score [{*}$score_of $trial_early $trial_late $earliest $latest $guard]
+                    if {$score > $best + 0.005} {
+                        set best $score
+                        set choice [list $name $cell]
+                    }
+                    replace_cell $name $master
+                }
+            }
+            if {[llength $choice]} {
+                replace_cell {*}$choice
+                puts [format "  %-36s %6.3f to %6.3f ns: %s now %s" [$tap getName] $early $late {*}$choice]
+                incr changed
+            }
+        }
+        incr swapped $changed
+        if {!$changed} break
+    }
+    return $swapped
+}

@@ -26,7 +26,7 @@ $(BUILD_ECO)/stamps/$(1).md5: FORCE
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call eco_stamp,eco,$(ROUTE_TCL) $(HOLD_TCL) $(SDC_ALL) $(ROOT)/flow/eco_load.tcl $(ROOT)/flow/eco.tcl))
+$(eval $(call eco_stamp,eco,$(ROUTE_TCL) $(HOLD_TCL) $(SDC_ALL) $(ROOT)/flow/eco_load.tcl $(ROOT)/flow/clock_level.tcl $(ROOT)/flow/eco.tcl))
 $(eval $(call eco_stamp,eco_route,$(ROUTE_TCL) $(SDC_ALL) $(ROOT)/flow/route_procs.tcl $(ROOT)/flow/hold_procs.tcl \
   $(ROOT)/flow/eco_load.tcl $(ROOT)/flow/eco_route.tcl))
 

@@ -10,6 +10,7 @@
 
 source flow/eco_load.tcl
 source flow/hold_procs.tcl
+source flow/clock_level.tcl
 
 set base_database [expr {[info exists ::env(BASE_DATABASE)] ? $::env(BASE_DATABASE) : "$build/final.odb"}]
 set eco_build     [expr {[info exists ::env(BUILD_ECO)] ? $::env(BUILD_ECO) : "build/eco"}]
@@ -98,6 +99,19 @@ while {[llength $pending]} {
     }
 }
 puts "clock tree: [dict size $clock_nets] nets, [dict size $clock_cells] cells"
+
+# ==========================================================================
+# Clock levelling
+# ==========================================================================
+
+# The tree was levelled on global route estimates. Requirement 7 allows
+# 0.6 ns of skew at ss. The levelling aims 50 ps inside it, and keeps each
+# swapped tap 70 ps inside the present spread, because the swapped cells
+# are legalized and their nets routed again after it.
+set clock_skew_target 0.55
+set clock_level_guard 0.07
+set clock_swapped [level_taps_on_wires [clock_taps $block] $clock_skew_target $clock_level_guard]
+puts "delay cells swapped on the extracted wires: $clock_swapped"
 
 # ==========================================================================
 # Room for new cells
