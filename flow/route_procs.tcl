@@ -340,12 +340,125 @@ proc route_and_count {options} {
     return [lindex $counts end]
 }
 
+# Layers over the antenna rule in a check_antennas report, by net
+proc antenna_layers {report} {
+    set layers [dict create]
+    set net ""
+    set layer ""
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line - net]} continue
+        if {[regexp {^\s+Layer:\s+(\S+)} $line - layer]} continue
+        if {[string match "*(VIOLATED)*" $line]} {
+            dict set layers $net $layer 1
+        }
+    }
+    close $in
+    dict for {net found} $layers {
+        dict set layers $net [dict keys $found]
+    }
+    return $layers
+}
+
+# True where two rectangles share some area, not just an edge
+proc rects_overlap {a b} {
+    expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+# Moves each guide of net on layer that spans three or more gcells two
+# layers up, to the next layer of the same direction. The layer keeps the
+# gcells where the guide meets a pin or another guide, and the layer
+# between gets the same gcells for the vias. Returns the guides moved.
+proc lift_guides {block net layer} {
+    set tech         [[ord::get_db] getTech]
+    set level        [$layer getRoutingLevel]
+    set bottom_level [[$tech findLayer [lindex $::signal_layers 0]] getRoutingLevel]
+    set top_level    [[$tech findLayer [lindex $::signal_layers end]] getRoutingLevel]
+    if {[$layer getType] ne "ROUTING" || $level < $bottom_level || $level + 2 > $top_level} {
+        return 0
+    }
+    set via_layer [$tech findRoutingLayer [expr {$level + 1}]]
+    set upper     [$tech findRoutingLayer [expr {$level + 2}]]
+    if {[$upper getDirection] ne [$layer getDirection]} {
+        return 0
+    }
+    set grid [$block getGCellGrid]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set lines [expr {$horizontal ? [$grid getGridX] : [$grid getGridY]}]
+
+    set guides [$net getGuides]
+    set anchors {}
+    foreach iterm [$net getITerms] {
+        lappend anchors [$iterm getBBox]
+    }
+    set lifted 0
+    foreach guide $guides {
+        if {[$guide getLayer] ne $layer} continue
+        set box [$guide getBox]
+        lassign [expr {$horizontal ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}] low high
+
+        # Gcells along the guide
+        set edges [list $low]
+        foreach line $lines {
+            if {$line > $low && $line < $high} {
+                lappend edges $line
+            }
+        }
+        lappend edges $high
+        if {[llength $edges] < 4} continue
+
+        set tiles {}
+        foreach start [lrange $edges 0 end-1] end [lrange $edges 1 end] {
+            lappend tiles [expr {$horizontal ? [odb::new_Rect $start [$box yMin] $end [$box yMax]]
+                                             : [odb::new_Rect [$box xMin] $start [$box xMax] $end]}]
+        }
+        set kept [list [lindex $tiles 0] [lindex $tiles end]]
+        foreach tile [lrange $tiles 1 end-1] {
+            set touched 0
+            foreach other $guides {
+                if {$other ne $guide && [rects_overlap $tile [$other getBox]]} {
+                    set touched 1
+                    break
+                }
+            }
+            foreach anchor $anchors {
+                if {$touched || [rects_overlap $tile $anchor]} {
+                    set touched 1
+                    break
+                }
+            }
+            if {$touched} {
+                lappend kept $tile
+            }
+        }
+
+        # A guide's via layer is its own for a wire and the layer above
+        # for a via.
+        set congested [$guide isCongested]
+        odb::dbGuide_create $net $upper $upper $box $congested
+        foreach tile $kept {
+            odb::dbGuide_create $net $layer $via_layer $tile $congested
+            odb::dbGuide_create $net $via_layer $upper $tile $congested
+        }
+        odb::dbGuide_destroy $guide
+        incr lifted
+    }
+    return $lifted
+}
+
 # Antenna repair on routed wires, with a route after each round that
 # placed diodes (a round that places none ends the repair). Every cell is
 # locked while the diodes are placed, since the legalizer would otherwise
 # move routed cells away from their wires. A net that gets a diode loses
 # its wire and is routed again from its guides, so that the router joins
 # the diode's pin.
+#
+# With every cell locked a diode can land rows away from its gate, and the
+# router then joins it on the layer above the one over the rule, so the
+# gate's run on that layer stays unprotected. A net still over the rule
+# after a round that gave it a diode therefore also has its long runs on
+# the failing layer moved two layers up, which leaves the gate a stub there
+# and puts the run where the diode and the driver are joined.
 # Returns the antenna nets before and after, the diodes added and the
 # last count of route violations.
 proc repair_routed_antennas {block rounds margin options report markers} {
@@ -358,14 +471,18 @@ proc repair_routed_antennas {block rounds margin options report markers} {
         }
         return $count
     }}}
-    set before [check_antennas -report_file [file rootname $report]_before.rpt]
+    set tech [[ord::get_db] getTech]
+    set checked [file rootname $report]_before.rpt
+    set before [check_antennas -report_file $checked]
     set nets $before
     set diodes [{*}$count_diodes $block]
+    set given [dict create]
     for {set round 0} {$round < $rounds && $nets > 0} {incr round} {
         set present [dict create]
         foreach inst [$block getInsts] {
             dict set present [$inst getName] 1
         }
+
         set locked [lock_cells [$block getInsts]]
         repair_antennas $::diode_cell -iterations 1 -ratio_margin $margin -allow_congestion
         unlock_cells $locked
@@ -376,17 +493,37 @@ proc repair_routed_antennas {block rounds margin options report markers} {
             incr placed
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
-                    || [dict exists $cleared [$net getName]]} continue
-                dict set cleared [$net getName] 1
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                dict set cleared [$net getName] $net
             }
         }
-        puts "antenna round [expr {$round + 1}]: $nets nets, $placed diodes placed, [dict size $cleared] nets to route again"
-        if {!$placed} break
+
+        # Runs lifted where a diode did not help
+        set lifted 0
+        dict for {name layers} [antenna_layers $checked] {
+            if {![dict exists $given $name]} continue
+            set net [$block findNet $name]
+            set moved 0
+            foreach layer $layers {
+                incr moved [lift_guides $block $net [$tech findLayer $layer]]
+            }
+            if {$moved} {
+                dict set cleared $name $net
+                incr lifted $moved
+            }
+        }
+        set given $cleared
+
+        dict for {name net} $cleared {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "antenna round [expr {$round + 1}]: $nets nets, $placed diodes placed, $lifted guides lifted,\
+            [dict size $cleared] nets to route again"
+        if {![dict size $cleared]} break
         set markers [route_and_count $options]
+        set checked $report
         set nets [check_antennas -report_file $report]
     }
     return [list $before $nets [expr {[{*}$count_diodes $block] - $diodes}] $markers]
