@@ -230,8 +230,8 @@ repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 # at ss gets a buffer at the pin, which takes every load of the net; the
 # legalization below puts it on the nearest free site, so that the pin's
 # own wire is a few microns long.
-# The site of the row nearest to a point (in database units) that has room
-# at its abscissa, in microns.
+# The row site nearest to a point (in database units), in microns. A point
+# beside a row's end, as on an SRAM's pin edge, takes the row's last sites.
 proc nearest_row_site {block x y} {
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set best {}
@@ -239,11 +239,12 @@ proc nearest_row_site {block x y} {
     foreach row [$block getRows] {
         set box [$row getBBox]
         set site [[$row getSite] getWidth]
-        if {$x < [$box xMin] || $x > [$box xMax] - 10 * $site} continue
-        set distance [expr {abs([$box yMin] - $y)}]
+        if {[$box xMax] - [$box xMin] < 10 * $site} continue
+        set column [expr {min(max($x, [$box xMin]), [$box xMax] - 10 * $site)}]
+        set distance [expr {abs($column - $x) + abs([$box yMin] - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set snapped [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+            set snapped [expr {[$box xMin] + ($column - [$box xMin]) / $site * $site}]
             set best [list [expr {double($snapped) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
         }
     }
@@ -285,63 +286,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$sram_master" *]
     incr sram_out_buffers
 }
 puts "SRAM outputs buffered at the pin: $sram_out_buffers"
-
-# ==========================================================================
-# Drivers at their largest size
-# ==========================================================================
-
-# repair_design reads a violation on the extracted wire, resizes the
-# driver, and buffers the net only where its own placement estimate of the
-# wire still reads over the limit. A driver already at the largest size of
-# its family on a wire longer than its estimate is left over the limit.
-# Each net that still reads over the repair target after repair_design on
-# the extracted wires, with a standard-cell driver that has no larger cell,
-# gets a buffer at the driver's pin taking every load, so that the driver
-# sees a few microns of wire and the buffer the rest.
-#
-# The step serves the ECO revision's 1.0 ns cap (ECO_LIMITS reliability)
-# only. The base's closing ECO runs without it, because at the base's
-# 1.5 ns limit the repair target would also buffer nets that already pass.
-set large_net_cell sky130_fd_sc_hd__buf_8
-set large_net_limit [expr {$::MAX_TRANSITION * (1.0 - $eco_repair_margin / 100.0)}]
-set largest_masters [dict create]
-set large_nets {}
-if {$eco_limits eq "reliability"} {
-    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
-        # An output with no net reads NULL.
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net in {"" NULL} || [dict exists $clock_nets [get_full_name $net]]} continue
-        set master_name [get_property [get_cells -of_objects $pin] ref_name]
-        if {$master_name eq $sram_master} continue
-        if {![dict exists $largest_masters $master_name]} {
-            dict set largest_masters $master_name [expr {[larger_cell $master_name] eq ""}]
-        }
-        if {![dict get $largest_masters $master_name]} continue
-        set slew 0.0
-        foreach net_pin [get_pins -of_objects $net] {
-            set slew [expr {max($slew, [get_property $net_pin slew_max])}]
-        }
-        if {$slew > $large_net_limit} {
-            lappend large_nets [list $pin $net $slew]
-        }
-    }
-}
-set large_net_buffers 0
-foreach entry $large_nets {
-    lassign $entry pin net slew
-    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-    if {![llength $loads]} continue
-    set cap [$net capacitance [sta::find_scene ss] max]
-    lassign [buffer_at_pin $pin $loads $large_net_cell large_out] x y
-    puts [format "largest driver %s (%s): %.3f ns, %.1f fF, buffer at the pin (%.1f, %.1f)" \
-        [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] $slew [expr {$cap * 1e15}] $x $y]
-    incr large_net_buffers
-}
-if {$eco_limits eq "reliability"} {
-    puts "nets over [format %.3f $large_net_limit] ns at a largest driver buffered at the pin: $large_net_buffers"
-} else {
-    puts "nets at a largest driver: step not run with the base's limits"
-}
 
 # ==========================================================================
 # Setup
@@ -414,14 +358,173 @@ dict for {name net} $clock_nets {
 # Legalization
 # ==========================================================================
 
-# A reverted resize can leave a violation that the repair had mended. The
-# second round repairs on the first round's result, and the final timing
-# reading shows what is left.
-set legalization [legalize_changed $block $base_cells $move_bound $origin_cells]
+set legalization [list [legalize_changed $block $base_cells $move_bound $origin_cells]]
+
+# ==========================================================================
+# Transition after legalization
+# ==========================================================================
+
+# The bound reverts resizes that found no room, and repair_design leaves
+# long nets over the cap on the routed wire where its own estimate passes:
+# a new buffer at the largest size, or one added at a driver's pin, still
+# drives the whole net. Each net still over the target here is mended with
+# new cells alone, since those are placed freely:
+#   a new driver that has a larger cell takes the largest
+#   a driver that is not a strong buffer, with its loads within
+#   slew_root_span, gets a root buffer at its pin
+#   otherwise the loads are split into groups of at most slew_group_loads
+#   within slew_group_span, each with a buffer at its middle, behind a root
+#   buffer where the driver is not a strong buffer
+# Every cell here counts against the ECO's 2% of touched instances, so the
+# targets lie nearer the cap than the repair margin: 10% on extracted
+# wires (5% in the second round), and 15% on nets that the ECO changed,
+# which are timed on their placement estimate.
+# The ECO revision only; the base's closing ECO ends at legalization.
+set slew_split_cell   sky130_fd_sc_hd__buf_8
+set slew_root_cell    sky130_fd_sc_hd__buf_16
+set slew_group_loads  16
+set slew_group_span   200.0
+set slew_root_span    400.0
+set slew_passes       3
+set slew_extracted_limit [expr {$::MAX_TRANSITION * (1.0 - min(10.0, $eco_repair_margin) / 100.0)}]
+set slew_estimate_limit  [expr {$::MAX_TRANSITION * 0.85}]
+
+# Loads {pin x y} split in two along the longer side of their box until
+# each group is small enough
+proc load_groups {loads span most} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || ([llength $loads] <= $most && ($width + $height) / double($dbu) <= $span)} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $span $most] \
+                   [load_groups [lrange $sorted $half end] $span $most]]
+}
+
+proc pin_centre {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set slew_resized 0
+set slew_buffers 0
+set slew_nets    0
+for {set pass 1} {$eco_limits eq "reliability" && $pass <= $slew_passes} {incr pass} {
+    estimate_parasitics -placement
+    read_spef_unchanged ss ${spef}_ss.spef $eco_build/reports/${eco_name}_kept_ss.spef
+    unset_case_analysis [get_ports {test_mode scan_en}]
+
+    # A pin's slew property is read as last timed and is stale after an
+    # edit, so the whole design is timed before the pins are read.
+    sta::worst_slack -max
+
+    # Nets of added, resized or moved cells
+    set changed_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $base_cells $name] && [dict get $base_cells $name] eq
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set changed_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+
+    set over {}
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL}} continue
+        set net_name [[sta::sta_to_db_net $net] getName]
+        if {[dict exists $clock_nets $net_name]} continue
+        set limit [expr {[dict exists $changed_nets $net_name] ? $slew_estimate_limit : $slew_extracted_limit}]
+        set slew 0.0
+        foreach net_pin [get_pins -of_objects $net] {
+            set slew [expr {max($slew, [get_property $net_pin slew_max])}]
+        }
+        if {$slew > $limit} {
+            lappend over [list $pin $net $slew]
+        }
+    }
+    puts "transition pass $pass: [llength $over] nets over the target"
+    if {![llength $over]} break
+
+    set record [cell_record $block]
+    foreach entry $over {
+        lassign $entry pin net slew
+        set driver [[sta::sta_to_db_pin $pin] getInst]
+        set driver_name [$driver getName]
+        set master [[$driver getMaster] getName]
+        set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+        if {![llength $loads]} continue
+        incr slew_nets
+
+        # New drivers are free to grow
+        set largest $master
+        while {[set larger [larger_cell $largest]] ne ""} {
+            set largest $larger
+        }
+        if {![dict exists $origin_cells $driver_name] && $largest ne $master && $master ne $sram_master} {
+            replace_cell [get_cells -of_objects $pin] $largest
+            incr slew_resized
+            puts [format "transition: %s %.3f ns, new driver %s resized to %s" [get_full_name $net] $slew \
+                $driver_name $largest]
+            continue
+        }
+
+        set located [lmap load $loads {list $load {*}[pin_centre $load]}]
+        set strong [regexp {__(buf|clkbuf)_(8|12|16)$} $master]
+        if {!$strong && [llength [load_groups $located $slew_root_span [llength $located]]] == 1} {
+            set cell [expr {[llength $loads] > 8 ? $slew_root_cell : $slew_split_cell}]
+            buffer_at_pin $pin $loads $cell slew_root
+            incr slew_buffers
+            puts [format "transition: %s %.3f ns, driver %s (%s), %d loads, root buffer %s" [get_full_name $net] \
+                $slew $driver_name $master [llength $loads] $cell]
+            continue
+        }
+        set groups [load_groups $located $slew_group_span $slew_group_loads]
+        if {[llength $groups] == 1 && $strong && [llength $located] > 1} {
+            set groups [load_groups $located $slew_group_span [expr {([llength $located] + 1) / 2}]]
+        }
+        if {!$strong} {
+            set cell [expr {[llength $groups] > 1 ? $slew_root_cell : $slew_split_cell}]
+            buffer_at_pin $pin $loads $cell slew_root
+            incr slew_buffers
+        }
+        if {[llength $groups] > 1 || $strong} {
+            foreach group $groups {
+                set xs [lmap load $group {lindex $load 1}]
+                set ys [lmap load $group {lindex $load 2}]
+                set site [nearest_row_site $block [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+                insert_buffer -buffer_cell $slew_split_cell -load_pins [lmap load $group {lindex $load 0}] \
+                    -location $site -buffer_name slew_split -net_name slew_split_net
+                incr slew_buffers
+            }
+        }
+        puts [format "transition: %s %.3f ns, driver %s (%s), %d loads in %d groups%s" [get_full_name $net] \
+            $slew $driver_name $master [llength $loads] [llength $groups] [expr {$strong ? "" : ", root buffer"}]]
+    }
+
+    # Only the cells of this pass move: every other cell is locked, so no
+    # base cell is resized or moved here.
+    lappend legalization [legalize_changed $block $record $move_bound $origin_cells]
+}
+if {$eco_limits eq "reliability"} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    lappend legalization [format "transition after legalization: %d nets, %d new drivers resized, %d buffers\
+        added, setup WNS %.3f ns TNS %.3f ns at ss" $slew_nets $slew_resized $slew_buffers {*}[setup_reading]]
+    puts [lindex $legalization end]
+}
 
 set out [open $eco_build/reports/${eco_name}_repair.rpt w]
 puts $out $lines
-puts $out $legalization
+puts $out [join $legalization "\n"]
 puts $out [exec cat $eco_build/reports/${eco_name}_hold.rpt]
 close $out
 
