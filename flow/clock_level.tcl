@@ -196,75 +196,142 @@ proc tap_pads {tap} {
 }
 
 # The global route estimate reads a chain of delay cells up to 0.27 ns later
-# than its extracted wires, so a tree levelled on it comes out with the
-# padded taps early. On the extracted wires that the session has read, the
-# delay cells of the earliest taps are swapped for slower ones and those of
-# the latest for faster ones, one tap at a time, until the registers' clock
-# arrivals at ss lie within target. A swap is kept only where the tap stays
-# guard inside the present earliest and latest arrivals. Each swap is timed
-# on the same wires, so the nets of a swapped cell are routed again after.
-# Returns the number of cells swapped.
+# than its extracted wires, and it can leave a tap without delay cells far
+# below the others. On the extracted wires that the session has read, each
+# round raises the taps whose earliest pin lies more than target below the
+# latest pin, and lowers the taps that set the latest pin:
+#   a delay cell in front of the tap is swapped for the cell that moves
+#   the tap furthest
+#   an early tap that no swap brings into the window gets a new delay cell
+#   at its input
+# A raised tap stays guard below the latest pin. A round that leaves the
+# spread wider than before is undone, and the levelling stops once a round
+# gains less than 5 ps. The swapped and added cells are legalized and their
+# nets routed again after it. Returns the cells swapped and added.
 proc level_taps_on_wires {taps target guard} {
     global clock_pad_cells
     set cells [dict keys $clock_pad_cells]
+    set pad_index 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clock_pad_(\d+)$} [$inst getName] -> number]} {
+            set pad_index [expr {max($pad_index, $number)}]
+        }
+    }
     set pins_of {}
     foreach tap $taps {
         dict set pins_of [$tap getName] [tap_pins $tap]
     }
 
-    set swapped 0
-    for {set round 1} {$round <= 20} {incr round} {
-        set spreads {}
-        foreach tap $taps {
-            dict set spreads [$tap getName] [tap_spread [dict get $pins_of [$tap getName]]]
+    # Best cell for each pad of a tap by the score, as {name cell score}
+    set best_swap {apply {{pads cells pins score_of best} {
+        set choice {}
+        foreach pad $pads {
+            set name [$pad getName]
+            set master [[$pad getMaster] getName]
+            foreach cell $cells {
+                if {$cell eq $master} continue
+                replace_cell $name $cell
+                set score [{*}$score_of {*}[tap_spread $pins]]
+                if {$score > $best + 0.005} {
+                    set best $score
+                    set choice [list $name $cell]
+                }
+                replace_cell $name $master
+            }
         }
-        set earliest [tcl::mathfunc::min {*}[lmap spread [dict values $spreads] {lindex $spread 0}]]
-        set latest [tcl::mathfunc::max {*}[lmap spread [dict values $spreads] {lindex $spread 1}]]
+        return [list [lindex $choice 0] [lindex $choice 1] $best]
+    }}}
+
+    set spread_of {apply {{taps pins_of} {
+        set early Inf
+        set late -Inf
+        foreach tap $taps {
+            lassign [tap_spread [dict get $pins_of [$tap getName]]] tap_early tap_late
+            set early [expr {min($early, $tap_early)}]
+            set late [expr {max($late, $tap_late)}]
+        }
+        return [list $early $late]
+    }}}
+
+    set swapped 0
+    set added 0
+    lassign [{*}$spread_of $taps $pins_of] earliest latest
+    for {set round 1} {$round <= 12} {incr round} {
         puts [format "wire levelling round %d: %.3f to %.3f ns, skew %.3f ns" $round $earliest $latest \
             [expr {$latest - $earliest}]]
         if {$latest - $earliest <= $target} break
 
-        set changed 0
+        set undo {}
+        set new_pads {}
         foreach tap $taps {
-            lassign [dict get $spreads [$tap getName]] early late
             set pins [dict get $pins_of [$tap getName]]
+            lassign [tap_spread $pins] early late
             if {$early < $latest - $target} {
-                set score_of {apply {{early late earliest latest guard} {
-                    expr {$late <= $latest - $guard ? $early : -Inf}
-                }}}
+                set score_of [list apply {{ceiling early late} {
+                    expr {$late <= $ceiling ? $early : -Inf}
+                }} [expr {$latest - $guard}]]
                 set best $early
-            } elseif {$late > $earliest + $target} {
-                set score_of {apply {{early late earliest latest guard} {
-                    expr {$early >= $earliest + $guard ? -$late : -Inf}
-                }}}
+                set side raised
+            } elseif {$late > $latest - 0.01} {
+                set score_of [list apply {{floor early late} {
+                    expr {$early >= $floor ? -$late : -Inf}
+                }} [expr {$earliest + $guard}]]
                 set best [expr {-$late}]
+                set side lowered
             } else {
                 continue
             }
-            set choice {}
-            foreach pad [tap_pads $tap] {
-                set name [$pad getName]
-                set master [[$pad getMaster] getName]
-                foreach cell $cells {
-                    if {$cell eq $master} continue
-                    replace_cell $name $cell
-                    lassign [tap_spread $pins] trial_early trial_late
-                    set score [{*}$score_of $trial_early $trial_late $earliest $latest $guard]
-                    if {$score > $best + 0.005} {
-                        set best $score
-                        set choice [list $name $cell]
-                    }
-                    replace_cell $name $master
+            lassign [{*}$best_swap [tap_pads $tap] $cells $pins $score_of $best] name cell score
+
+            # A new delay cell where no swap reaches the window
+            if {$side eq "raised" && ($cell eq "" || $score < $latest - $target)} {
+                set input [tap_input $tap]
+                lassign [$input getAvgXY] - x y
+                set pad_name clock_pad_[incr pad_index]
+                insert_buffer -buffer_cell [lindex $cells end] \
+                    -load_pins [get_pins [$tap getName]/[[$input getMTerm] getName]] \
+                    -location [list [microns $x] [microns $y]] -buffer_name $pad_name -net_name $pad_name
+                set pad [driver_of [tap_input $tap]]
+                set pad_name [$pad getName]
+                lassign [{*}$best_swap [list $pad] $cells $pins $score_of -Inf] - pad_cell pad_score
+                if {$pad_cell ne "" && [{*}$score_of {*}[tap_spread $pins]] < $pad_score} {
+                    replace_cell $pad_name $pad_cell
                 }
+                set pad_score [{*}$score_of {*}[tap_spread $pins]]
+                if {$pad_score > max($early, $cell eq "" ? -Inf : $score) + 0.005} {
+                    lappend new_pads $pad_name
+                    puts [format "  %-36s %6.3f to %6.3f ns: %s added, %s" [$tap getName] $early $late \
+                        $pad_name [[$pad getMaster] getName]]
+                    continue
+                }
+                remove_buffers [get_cells $pad_name]
             }
-            if {[llength $choice]} {
-                replace_cell {*}$choice
-                puts [format "  %-36s %6.3f to %6.3f ns: %s now %s" [$tap getName] $early $late {*}$choice]
-                incr changed
-            }
+            if {$cell eq ""} continue
+            lappend undo $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+            replace_cell $name $cell
+            puts [format "  %-36s %6.3f to %6.3f ns: %s now %s" [$tap getName] $early $late $name $cell]
         }
-        incr swapped $changed
-        if {!$changed} break
+        if {![llength $undo] && ![llength $new_pads]} break
+
+        lassign [{*}$spread_of $taps $pins_of] round_earliest round_latest
+        if {$round_latest - $round_earliest > $latest - $earliest} {
+            foreach {name master} $undo {
+                replace_cell $name $master
+            }
+            foreach pad_name $new_pads {
+                remove_buffers [get_cells $pad_name]
+            }
+            puts [format "wire levelling round %d undone: skew %.3f ns" $round [expr {$round_latest - $round_earliest}]]
+            break
+        }
+        incr swapped [expr {[llength $undo] / 2}]
+        incr added [llength $new_pads]
+        set gain [expr {($latest - $earliest) - ($round_latest - $round_earliest)}]
+        lassign [list $round_earliest $round_latest] earliest latest
+        if {$gain < 0.005} {
+            puts [format "wire levelling: %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+            break
+        }
     }
-    return $swapped
+    return [list $swapped $added]
 }

@@ -110,8 +110,8 @@ puts "clock tree: [dict size $clock_nets] nets, [dict size $clock_cells] cells"
 # are legalized and their nets routed again after it.
 set clock_skew_target 0.55
 set clock_level_guard 0.07
-set clock_swapped [level_taps_on_wires [clock_taps $block] $clock_skew_target $clock_level_guard]
-puts "delay cells swapped on the extracted wires: $clock_swapped"
+lassign [level_taps_on_wires [clock_taps $block] $clock_skew_target $clock_level_guard] clock_swapped clock_added
+puts "delay cells on the extracted wires: $clock_swapped swapped, $clock_added added"
 
 # ==========================================================================
 # Room for new cells
