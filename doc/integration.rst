@@ -24,8 +24,12 @@ datasheet gives the databases of run r27, the first layout of the current
 RTL, and neither is signed off yet: sign-off fails on two cells beyond the
 well-tap distance in both revisions, one antenna net in the base and 14
 pins over 1.0 ns of transition in the ECO revision, and the routed clock
-skew misses its limit (section 4). The signed databases of release 1.1
-are described in this datasheet as of commit c4d26b3.
+skew misses its limit (section 4). The flow of main no longer rebuilds
+them. Its clean layout, run r28 (record r28), meets the tap distance, the
+antenna rule and the signal transitions in both revisions, and misses the
+skew and the ECO's transition on the clock trunk net; its databases are
+not described here. The signed databases of release 1.1 are described in
+this datasheet as of commit c4d26b3.
 
 2. Pins
 =======

@@ -69,6 +69,8 @@ parasitics in r07. Hold is at ff.
                               mended trials
    r27   5b1690b  10          sign-off (GDS),      +0.159    0.0        +0.045    23 (GR)         0    394,722     51,701
                               both revisions
+   r28   fcbfc13  10          sign-off (GDS),      +0.123    0.0        +0.011    11 (GR)         0    394,795     51,701
+                              clean, both
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -162,7 +164,10 @@ the global route on release 1.1's outline and on the outline sized again;
 its row gives the sized outline with the row cut, read at the global route
 stage. Run r27 (record r27) is ``make signoff`` of both revisions of the
 mended netlist; its row gives the base's sign-off figures, and its
-overflow is that of the shift-mode stage's second session.
+overflow is that of the shift-mode stage's second session. Run r28
+(record r28) is ``make signoff`` of main with the tap, antenna, levelling
+and ECO transition mends from an empty build folder, with both sign-off
+runs made by hand after it; its row gives the base's sign-off figures.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -8,15 +8,17 @@ refinement, exchanging LLRs with the turbo decoder on each pass. It is one flat
 level of about 52,000 cells at `CHEST_WIDTH` 10 (51,701 after synthesis, run
 r27) and nine 512x32 SRAMs.
 
-![Routed layout of run r27 (base), cells coloured by unit](runs/layout_routed.png)
+![Routed layout of run r28 (base), cells coloured by unit](runs/layout_routed.png)
 
 ## Targets and results
 
 The table gives each target against the measured result of both revisions
-of main, laid out by run r27 (record r27): `make signoff` of commit
-5b1690b with `--record`, the base `teds_demod` and the ECO revision
-`teds_demod_eco` on it. A row gives the run that measured it, from the
-sign-off reports or from the own check that the row names. Timing covers
+of main, laid out by run r28 (record r28): `make signoff` of commit
+fcbfc13 from an empty build folder, the base `teds_demod` and the ECO
+revision `teds_demod_eco` on it, with both sign-off runs made after it
+with `--record`. A row gives the run that measured it, from the sign-off
+reports or from the own check that the row names. The port rows are still
+those of run r27, whose flow main no longer rebuilds. Timing covers
 the func and shift modes at ss, tt and ff. A port row gives the worst
 setup and hold slack of the interface's port paths, with the budget as
 input or output delay, over both modes and every corner. Power and IR
@@ -32,11 +34,11 @@ r20) are in the README of commit c4d26b3.
 | Cells (synthesized netlist) | about 66,000 planned after the first synthesis (record r01), 72,000 ceiling | 51,701 | 51,701 (the same netlist) | r27 |
 | Starting utilization | 45% (all instances over the core) | 44.97% | 44.97% (the same outline) | r27, floorplan check |
 | Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.727 mm2, 1.59 | 6.727 mm2, 1.59 | r27, sign-off goals |
-| Global routing | no overflow | 23 units (shift-mode stage), cleared by the detailed router | not read | r27 |
-| Detailed route | no violation | 0 violations | 0 violations | r27 |
+| Global routing | no overflow | 11 units (shift-mode stage), cleared by the detailed router | not read | r28 |
+| Detailed route | no violation | 0 violations | 0 violations | r28 |
 | Setup at ss after global route | within about 0.6 ns | -0.136 ns | not applicable | r26b, r27 |
-| Setup WNS at ss | 0 ns | +0.159 ns | +0.238 ns | r27 |
-| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.045 ns | +0.024 ns | r27 |
+| Setup WNS at ss | 0 ns | +0.123 ns | +0.193 ns | r28 |
+| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.011 ns | +0.009 ns | r28 |
 | Port budget `fe_` | 4.8 ns | setup +3.136 ns, hold +0.056 ns | setup +3.127 ns, hold +0.034 ns | r27 |
 | Port budget `llr_` | 4.2 ns | setup +1.138 ns, hold +0.427 ns | setup +1.180 ns, hold +0.409 ns | r27 |
 | Port budget `apri_` | 4.2 ns | setup +2.383 ns, hold +0.050 ns | setup +2.367 ns, hold +0.031 ns | r27 |
@@ -44,71 +46,70 @@ r20) are in the README of commit c4d26b3.
 | Port budget `irq` | 12.0 ns (against `aclk` in func) | setup +10.491 ns, hold +0.278 ns | setup +10.491 ns, hold +0.257 ns | r27 |
 | Port budget `aclk_phase` | 6.0 ns | setup +4.172 ns, hold +0.210 ns | setup +4.176 ns, hold +0.190 ns | r27 |
 | Port budget `scan_` | 20.0 ns in shift, 6.0 ns in func | setup +2.741 ns, hold +0.175 ns | setup +2.752 ns, hold +0.151 ns | r27 |
-| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over | **miss**: 14 pins over, worst u_grid_ram0 web0 1.147 ns at ss | r27 |
-| Capacitance | Liberty | 0 pins over | 0 pins over | r27 |
-| Antenna | no violation | **miss**: 1 net, met1 ratio 724.81 (at most 400) | 0 nets | r27 |
-| Well taps | 15 um (kit rule) | **miss**: 2 cells at 22.08 um | **miss**: the same 2 cells | r27 |
-| Static IR drop (estimate) | 3% per rail | VDD 0.033% (0.602 mV), VSS 0.036% (0.645 mV) | VDD 0.033% (0.598 mV), VSS 0.036% (0.645 mV) | r27 |
-| DRC | no marker | 0 markers from 236 KLayout rules (SRAM interiors and density not checked) | 0 markers (the same exclusions) | r27 |
-| LVS | match | pass, 0 opens, 0 shorts | pass, 0 opens, 0 shorts | r27 |
-| Power at the workload, func at tt (estimate) | 104.0 mW (goal of release 2.0) | 94.45 mW (SRAMs 45.78, combinational 21.07, sequential 15.22, clock 12.38) | 94.66 mW | r27 |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.283 ns, **miss**: 0.623 ns (own check) | 3.267 ns, **miss**: 0.615 ns (own check) | r27 |
-| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 136.3 ps, 301 ps at ss (own check 136 ps, 325 ps) | 131.4 ps, 295 ps at ss (own check 131 ps, 318 ps) | r27 |
-| Hold buffers | under 8% of cell area | 0.17% | 0.17% | r27, own check |
-| Scan shift, final netlist | every chain | 8 chains of 494 to 495 flops | 8 chains of 494 to 495 flops | r27, own check |
+| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over | **miss**: 36 pins over, all on the clock trunk net of `clock_trunk_1`, worst 1.085 ns at ss; 0 signal pins over | r28 |
+| Capacitance | Liberty | 0 pins over | 0 pins over | r28 |
+| Antenna | no violation | 0 nets | 0 nets | r28 |
+| Well taps | 15 um (kit rule) | pass | pass | r28 |
+| Static IR drop (estimate) | 3% per rail | 0.038% (0.686 mV), worst rail | 0.038% (0.684 mV), worst rail | r28 |
+| DRC | no marker | 0 markers (SRAM interiors and density not checked) | 0 markers (the same exclusions) | r28 |
+| LVS | match | pass | pass | r28 |
+| Power at the workload, func at tt (estimate) | 104.0 mW (goal of release 2.0) | 94.05 mW | 94.33 mW | r28 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.246 ns, **miss**: 0.765 ns (own check) | 3.246 ns, **miss**: 0.756 ns (own check) | r28 |
+| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 140.3 ps, 255 ps | 140.8 ps, 357 ps | r28 |
+| Hold buffers | under 8% of cell area | 0.26% | 0.29% | r28, own check |
+| Scan shift, final netlist | every chain | 8 chains of 494 to 495 flops | 8 chains of 494 to 495 flops | r28, own check |
 | Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.3%, 98.9% (same RTL) | r27 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 100%, 100% (same RTL) | r27 |
-| Instances touched by the ECO | at most 2%, moves of at most 10 sites and one row, none removed | not applicable | 858 of 59,614 base cells, 1.44% (the sign-off goal reads 1.72%); largest move 10 sites and one row; none removed | r27, own check and sign-off goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, placement, antenna (rtl passes since commit 7e4db37) | SIGNOFF FAIL: placement, electrical | r27 (`--record`) |
-| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | not run on main; r27 started from r26's stages in a kept build folder | not run | r27 |
+| Instances touched by the ECO | at most 2%, moves of at most 10 sites and one row, none removed | not applicable | 856 of 59,797 base cells, 1.43% (the sign-off goal reads 1.77%); largest move 10 sites and one row; none removed | r28, own check and sign-off goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`, 30 passed) | SIGNOFF FAIL: electrical (`--record`) | r28 |
+| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | both to GDS in 2 h 13 min; its sign-off steps stopped with SIGNOFF ERROR (`--release --record` is refused) and were run after it; own check of the tree fails | the same | r28 |
 
 ## Status
 
 **Main is not signed off.** Release 1.1 (commit 320d48d) remains the
 signed release; its figures, Integration Datasheet and report excerpts
 (runs/r17_base_reports.txt, runs/r19_eco_reports.txt) are those of commit
-c4d26b3. Main holds the anchor refinement mend, the ECO
-move bound and the power gates on top of it, and run r27 laid out both of
-its revisions once (record r27):
+c4d26b3. Main holds the anchor refinement mend, the ECO move bound and the
+power gates on top of it:
 - **Anchor refinement.** The residual sums take the hard symbol, the Gray
   level that the LLR signs decide, weighted by the smallest soft bit, in
   place of the soft level, which weak LLRs shrink and which moved exact
   anchors (Slot Demodulator Datasheet, 3.6 to 3.8; Design Review, S1).
   The extra bench `weak_apri_tb` (three static slots with correct uploads
   of magnitude 1 or 2) requires passes 3 and 4 to stay within 1% of the
-  slot's decisions of pass 1. The former rule fails it (495, 1,041 and 618
-  wrong decisions in pass 3 against 60, 93 and 106 in pass 1), and main
-  passes it. The synthesized netlist falls from 65,579 to 51,701 cells.
+  slot's decisions of pass 1. The former rule fails it, and main passes
+  it. The synthesized netlist falls from 65,579 to 51,701 cells.
 - **ECO move bound.** A resized or moved cell of the base ends at most 10
   sites and one row from its base place, and no base cell is removed
-  (Integration Datasheet, section 9). In r27 the ECO revision met it
-  (largest move 10 sites and one row, none removed) and `make eco-touch`
-  passed; the bound reverted 59 repairs, and 14 pins stay over 1.0 ns.
+  (Integration Datasheet, section 9).
 - **Power gates** (the power recovery, whose release is deferred): a clock
   gate on each of the eleven SRAM ports and the `u_update_gate` and
   `u_pilot_gate` register gates, with the SRAM clock-stop check and the
   idle check of every power gate (Design Review, P1 and P2; records r22 to
-  r24). r27 reads 94.45 mW against the goal of 104.0 mW.
+  r24).
 
-The mend is a new RTL freeze, so the outline was sized again from the
-netlist at 45% starting utilization: 3273.82 by 2054.72 um (6.727 mm2,
-aspect 1.59), 44.97% at global placement (record r26). Rows are cut one
-routing cell above and below each macro, which took the global route's
-overflow from 159 to 18 units. The shift-mode hold stage routes its
-repaired placement in a second session when the incremental route stops
-with GRT-0183, an OpenROAD fault that both trials and r27 met.
+The outline is 3273.82 by 2054.72 um (6.727 mm2, aspect 1.59), sized at
+45% starting utilization (record r26). Rows are cut one routing cell above
+and below each macro, and the tap stage then gives each row a tap wherever
+the cut leaves it beyond 14 um of a tap along one of its wells. The routed
+antenna repair moves a net's long runs two layers up where its diode did
+not protect the gate. The ECO rounds mend the nets still over their
+transition target after legalization with new cells only. The closing ECO
+and the ECO rounds level the clock taps again on the extracted wires.
+The shift-mode hold stage routes its repaired placement in a second
+session when the incremental route stops with GRT-0183, an OpenROAD fault.
 
-r27's misses, each in signoff/pending: the routed tree's skew (0.623 ns
-base, 0.615 ns ECO, limit 0.6 ns), two cells 22.08 um from a well tap in
-both revisions, one antenna net in the base and 14 pins over 1.0 ns in the
-ECO revision. The base's rtl check failed on 13 register bits that
-synthesis ties or merges behind the odd Gray level; they are listed under
-`[[retimed]]` since r27, and the check passes on the same netlist
-(`signoff run --only rtl`), with 275 of 12,694 compare points resting on
-random cycles. A closing fix for the tap and the antenna net was tried and
-is not in the flow (record r27, section 6). The Integration Datasheet and
-the report excerpts runs/r27_base_reports.txt and runs/r27_eco_reports.txt
-describe r27's databases.
+Run r28 laid out main from an empty build folder (record r28). Sign-off
+passes the base, also with the release bars, but the base's own clock
+tree check fails. It fails the ECO revision on electrical alone: 36 pins of the clock trunk net behind `clock_trunk_1` read up to
+1.085 ns at ss against the revision's 1.0 ns, and every signal net passes.
+The routed tree misses its 0.6 ns of skew in both revisions (0.765 and
+0.756 ns). The tap distance, the antenna net and the signal transitions of
+run r27 are met. Commit ef40c18, after r28, changes the wire levelling so
+that it no longer swings between rounds and can add a delay cell to an
+early tap; on a copy of r28's base it reached 0.674 ns, and no clean
+layout holds it. The Integration Datasheet still describes r27's databases.
+The layout needs no separate ECO or metal-change script.
 
 The sign-off coverage reads 99.3% of lines and 98.9% of branches by the
 design's own bench. Not reached: the clamp of a Q correction at -4096
@@ -117,16 +118,14 @@ limits (lines 821, 822, 826 and 827), which no update of the bench's
 vectors reaches, and the test-mode arm of rtl/reset_sync.sv (line 24).
 
 Open, each with its figure in signoff/pending or in the record named:
-- The five rows of signoff/pending: global route overflow cleared by the
-  detailed router, the routed tree's skew, the well-tap distance, the
-  base's antenna net and the ECO's transition.
+- The three rows of signoff/pending: global route overflow cleared by the
+  detailed router, the routed tree's skew and the ECO's transition on the
+  clock trunk.
 - The rtl check rests 275 of 12,694 compare points on random cycles, and
   19 registers behind its `[[retimed]]` list never changed in them
   (record r27, section 4).
-- `make signoff` has not run on main from an empty folder, nor with the
-  release bars, which compare against the record that r27 renewed.
-- Every hold repair reads one corner a session; on main that holds 66
-  hold buffers in the base (0.17% of the cell area).
+- Every hold repair reads one corner a session; r28's base holds 0.26% of
+  its cell area in hold buffers.
 
 ## Documents
 
