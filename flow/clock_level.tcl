@@ -174,7 +174,7 @@ proc level_clock_taps {taps estimate {overshoot 0.0}} {
         puts [format "%-40s %5d pins  %6.3f to %6.3f ns  %d delay cells" [$tap getName] [llength [dict get $pins_of [$tap getName]]] $early $late $pads]
     }
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^clock_trunk_\d+$} [$inst getName]]} continue
+        if {![regexp {^clock_(trunk|branch)_[0-9_]+$} [$inst getName]]} continue
         puts [format "%-40s input %6.3f ns  output %6.3f ns" [$inst getName] \
             [get_property [get_pins [$inst getName]/A] arrival_max_rise] [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
     }
@@ -207,8 +207,10 @@ proc tap_pads {tap} {
 # A raised tap stays guard below the latest pin. A round that leaves the
 # spread wider than before is undone, and the levelling stops once a round
 # gains less than 5 ps. The swapped and added cells are legalized and their
-# nets routed again after it. Returns the cells swapped and added.
-proc level_taps_on_wires {taps target guard} {
+# nets routed again after it. With may_add 0 (the ECO revision, whose
+# netlist is frozen) delay cells are only swapped, never added. Returns
+# the cells swapped and added.
+proc level_taps_on_wires {taps target guard {may_add 1}} {
     global clock_pad_cells
     set cells [dict keys $clock_pad_cells]
     set pad_index 0
@@ -284,7 +286,7 @@ proc level_taps_on_wires {taps target guard} {
             lassign [{*}$best_swap [tap_pads $tap] $cells $pins $score_of $best] name cell score
 
             # A new delay cell where no swap reaches the window
-            if {$side eq "raised" && ($cell eq "" || $score < $latest - $target)} {
+            if {$may_add && $side eq "raised" && ($cell eq "" || $score < $latest - $target)} {
                 set input [tap_input $tap]
                 lassign [$input getAvgXY] - x y
                 set pad_name clock_pad_[incr pad_index]

@@ -315,67 +315,105 @@ dict for {name place} $whole_gates {
     set trunk_end [expr {max($trunk_end, [nearest_trunk_distance $x $y])}]
 }
 
-set trunk_nets {}
-set input_net $clock_root
-set stage 0
-for {set distance 0.0} {$stage == 0 || $distance < $trunk_end} {set distance [expr {$distance + $trunk_spacing}]} {
+# Stage k stands 1.5 mm times k along the trunk. Its input net carries
+# the wire from the stage before and the stage's buffers alone: the trunk
+# buffer that drives the next stage, and the branch buffers that drive the
+# stage's taps. A trunk net that also carried a segment's taps, up to 36
+# loads along 1.5 mm, reached 1.1 ns of slew at ss, and a delay cell on it
+# took that slow edge. The stages are counted to the last tap, and the
+# last stage has branch buffers alone.
+set stages [expr {max(1, int(ceil($trunk_end / $trunk_spacing)))}]
+set stage_inputs [list $clock_root]
+for {set stage 0} {$stage < $stages - 1} {incr stage} {
     set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
     set net [clock_net clock_trunk_$stage]
-    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm A] connect [lindex $stage_inputs end]
     [$buffer findITerm X] connect $net
-    place_at $buffer {*}[trunk_point $distance]
-    lappend trunk_nets $net
-    set input_net $net
-    incr stage
+    place_at $buffer {*}[trunk_point [expr {$stage * $trunk_spacing}]]
+    lappend stage_inputs $net
 }
-puts [format "trunk: %d buffers, %.0f um to the last tap" $stage $trunk_end]
+puts [format "trunk: %d stages, %d trunk buffers, %.0f um to the last tap" $stages [expr {$stages - 1}] $trunk_end]
 
 # ==========================================================================
 # Taps
 # ==========================================================================
 
-# Tap buffers stand on the trunk and drive their regions.
+# Tap buffers stand on the trunk and drive their regions. Each is first
+# given its stage: the one whose segment holds its nearest trunk point.
 set taps {}
 set tap_nets {}
+set stage_taps {}
 dict for {name place} $tap_places {
     lassign $place centre_x centre_y pins
     set distance [nearest_trunk_distance $centre_x $centre_y]
     set buffer [odb::dbInst_create $block $trunk_master $name]
     set net [clock_net $name]
-    set segment [expr {min(int($distance / $trunk_spacing), [llength $trunk_nets] - 1)}]
-    [$buffer findITerm A] connect [lindex $trunk_nets $segment]
+    set segment [expr {min(int($distance / $trunk_spacing), $stages - 1)}]
     [$buffer findITerm X] connect $net
     place_at $buffer {*}[trunk_point $distance]
     foreach iterm $pins {
         $iterm disconnect
         $iterm connect $net
     }
+    dict lappend stage_taps $segment [list $distance [$buffer findITerm A]]
     lappend tap_nets $net
     lappend taps $buffer
     puts [format "%-44s %5d pins, centre %6.0f %6.0f, trunk stage %d" $name [llength $pins] $centre_x $centre_y $segment]
 }
 
 # A whole gate has a stage more than a tap. Where it stands shortly after
-# a trunk buffer, it takes the net ahead of that buffer, which is earlier
-# by the buffer's delay.
+# a stage, it takes the stage's input net, which is earlier by the branch
+# buffer's delay. Elsewhere it joins its stage's taps.
 set gated_nets {}
 dict for {name place} $whole_gates {
     lassign $place cell centre_x centre_y count
     set distance [nearest_trunk_distance $centre_x $centre_y]
-    set segment [expr {min(int($distance / $trunk_spacing), [llength $trunk_nets] - 1)}]
-    if {$segment > 0 && $distance - $segment * $trunk_spacing < $gate_reach} {
-        incr segment -1
-    }
+    set segment [expr {min(int($distance / $trunk_spacing), $stages - 1)}]
     set clock_pin [$cell findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [lindex $trunk_nets $segment]
+    if {$segment > 0 && $distance - $segment * $trunk_spacing < $gate_reach} {
+        $clock_pin connect [lindex $stage_inputs $segment]
+        set where "input of stage $segment"
+    } else {
+        dict lappend stage_taps $segment [list $distance $clock_pin]
+        set where "branch of stage $segment"
+    }
     lassign [trunk_point $distance] x y
     place_at $cell $x $y
     lappend gated_nets [[$cell findITerm GCLK] getNet]
     lappend taps $cell
-    puts [format "%-44s %5d pins, centre %6.0f %6.0f, trunk stage %d" $name $count $centre_x $centre_y $segment]
+    puts [format "%-44s %5d pins, centre %6.0f %6.0f, %s" $name $count $centre_x $centre_y $where]
 }
 puts "SRAM clock pins: [llength $sram_pins]"
+
+# ==========================================================================
+# Branches
+# ==========================================================================
+
+# A stage's taps, in their order along the trunk, are split into runs of
+# at most branch_fanout, and each run gets a branch buffer beside the
+# stage's trunk buffer, on the stage's input net. A tap is therefore as
+# many stages deep as it was when it hung on the trunk net itself.
+set branch_master [$db findMaster $branch_buffer]
+dict for {segment loads} $stage_taps {
+    set loads [lsort -real -index 0 $loads]
+    set runs [expr {int(ceil([llength $loads] / double($branch_fanout)))}]
+    set per_run [expr {int(ceil([llength $loads] / double($runs)))}]
+    for {set run 0} {$run < $runs} {incr run} {
+        set name clock_branch_${segment}_$run
+        set buffer [odb::dbInst_create $block $branch_master $name]
+        set net [clock_net $name]
+        [$buffer findITerm A] connect [lindex $stage_inputs $segment]
+        [$buffer findITerm X] connect $net
+        place_at $buffer {*}[trunk_point [expr {$segment * $trunk_spacing}]]
+        set run_loads [lrange $loads [expr {$run * $per_run}] [expr {($run + 1) * $per_run - 1}]]
+        foreach load $run_loads {
+            [lindex $load 1] connect $net
+        }
+        puts [format "%-44s %3d taps, %5.0f to %5.0f um along the trunk" $name [llength $run_loads] \
+            [lindex $run_loads 0 0] [lindex $run_loads end 0]]
+    }
+}
 
 # ==========================================================================
 # Tap trees

@@ -108,9 +108,13 @@ puts "clock tree: [dict size $clock_nets] nets, [dict size $clock_cells] cells"
 # 0.6 ns of skew at ss. The levelling aims 50 ps inside it, and keeps each
 # swapped tap 70 ps inside the present spread, because the swapped cells
 # are legalized and their nets routed again after it.
+# The ECO revision's netlist is frozen (requirement 9), so its rounds only
+# swap delay cells; the base's closing ECO may also add them.
 set clock_skew_target 0.55
 set clock_level_guard 0.07
-lassign [level_taps_on_wires [clock_taps $block] $clock_skew_target $clock_level_guard] clock_swapped clock_added
+set clock_may_add [expr {$eco_limits ne "reliability"}]
+lassign [level_taps_on_wires [clock_taps $block] $clock_skew_target $clock_level_guard $clock_may_add] \
+    clock_swapped clock_added
 puts "delay cells on the extracted wires: $clock_swapped swapped, $clock_added added"
 
 # ==========================================================================

@@ -11,6 +11,11 @@
 # 1.5 mm long, and shorter ones would add more delay than they save.
 set trunk_buffer     sky130_fd_sc_hd__buf_16
 set trunk_spacing    1500.0
+# Branch buffers beside each trunk stage drive the stage's taps, at most
+# branch_fanout each, so that neither the trunk net nor a branch net takes
+# a slow edge at ss.
+set branch_buffer    sky130_fd_sc_hd__buf_16
+set branch_fanout    8
 set tap_pitch        300.0
 set tap_fanout       256
 # Leaves and gate copies are sized for the 150 ps clock-pin slew limit at
