@@ -10,7 +10,7 @@ teds_demod: Integration Datasheet
 ==============
 
 ``teds_demod`` is the slot demodulator of the TEDS base-station baseband ASIC.
-It is one flat sky130hd block of 51,701 cells after synthesis (run r27) and
+It is one flat sky130hd block of 51,701 cells after synthesis (run r31) and
 nine 512x32 SRAMs on a die of 3,273.8 um by 2,054.7 um, clocked at 12.0 ns. Signals route on met1
 to met4, and met5 carries the chip's power straps. Its function is given in
 the teds_demod Slot Demodulator Datasheet and its ports, registers and
@@ -20,16 +20,10 @@ Two revisions are delivered with the same outline and pins. The base
 revision goes to the engineering-sample shuttle and the ECO revision, which
 repairs hold and transition on the routed base, goes to production
 (section 9). Their databases and views are described in section 8. This
-datasheet gives the databases of run r27, the first layout of the current
-RTL, and neither is signed off yet: sign-off fails on two cells beyond the
-well-tap distance in both revisions, one antenna net in the base and 14
-pins over 1.0 ns of transition in the ECO revision, and the routed clock
-skew misses its limit (section 4). The flow of main no longer rebuilds
-them. Its clean layout, run r28 (record r28), meets the tap distance, the
-antenna rule and the signal transitions in both revisions, and misses the
-skew and the ECO's transition on the clock trunk net; its databases are
-not described here. The signed databases of release 1.1 are described in
-this datasheet as of commit c4d26b3.
+datasheet gives the databases of run r31, ``make signoff`` of the current
+RTL from an empty build folder, whose two revisions pass sign-off with the
+release bars. The signed databases of release 1.1 are described in this
+datasheet as of commit c4d26b3.
 
 2. Pins
 =======
@@ -42,7 +36,7 @@ south edge and y on the side edges. The core spans 12.42 um to 3,261.40 um in
 x and 19.04 um to 2,042.72 um in y.
 
 flow/pins.tcl derives the span of each interface from the core and the SRAM
-rows. The spans on the outline of run r27 are given in the next table.
+rows. The spans on the outline of run r31 are given in the next table.
 
 .. table:: Pin spans
 
@@ -61,7 +55,7 @@ The AXI span ends 10 um short of the south SRAM row, and the decoder pins lie
 in the lower half of the logic band so that their registers stay near the
 clock trunk.
 
-The placed pins are read from the base revision's final database (run r27)
+The placed pins are read from the base revision's final database (run r31)
 by scripts/pin_table.tcl, which writes the tables below. The next table
 gives the pins of each side with the size of their shapes.
 
@@ -83,7 +77,7 @@ every signal pin.
 The AXI inputs that the block does not read (``s_axi_araddr[0:1]``,
 ``s_axi_awaddr[0:1]``, ``s_axi_wdata[21:31]`` and ``s_axi_wstrb[3]``) sit
 together at the west end of the AXI span. The ECO revision's final database
-(run r27) gives the same tables. The exact pin shapes are in the LEF view.
+(run r31) gives the same tables. The exact pin shapes are in the LEF view.
 
 3. Supplies
 ===========
@@ -104,7 +98,7 @@ The met5 straps are the block's supply pins. They cross the core from west
 to east, and ``VSS`` and ``VDD`` alternate from the south core edge, with
 ``VSS`` lowest. The next table gives each net's pin shapes and straps by
 layer, as scripts/pin_table.tcl reads them from the base revision's final
-database (run r27).
+database (run r31).
 
 .. include:: integration_pins.inc
    :start-after: .. begin supply pins
@@ -116,7 +110,7 @@ are cut into several shapes at the SRAMs, and a few of them stand off the
 pitch beside the macros (the count in brackets gives the spacings at the
 pitch). The met2 and met3 pads of the via stacks are left out of the table.
 Every met5 strap is also a pin shape, and every strap ends at the core's
-east edge, 3,261.40 um. The ECO revision's final database (run r27) gives
+east edge, 3,261.40 um. The ECO revision's final database (run r31) gives
 the same table.
 
 The chip's met5 straps continue the block's at the same pitch and must land
@@ -147,31 +141,31 @@ registered once on ``clk``. The clocks are listed in the next table.
 with no synchronizer. The constraints drive ``clk`` from a ``clkbuf_8``.
 
 The front end and the decoder balance their port registers against the
-block's insertion delay. The next table gives the routed figures of run r27,
+block's insertion delay. The next table gives the routed figures of run r31,
 with extracted parasitics (the kit's maximum RC rules at ss, minimum at ff,
 nominal at tt), over every register and SRAM clock pin in func mode
 (``make check-clock-tree-final``). The SRAM clock pins rest on a
 typical-only timing view, so figures that include them are estimates. The
-ECO revision (run r27) moves the latest pin 16 ps earlier at ss (3.267 ns,
-skew 0.615 ns).
+ECO revision (run r31) moves the latest pin 10 ps earlier at ss (2.988 ns,
+skew 0.506 ns).
 
-.. table:: Clock tree, run r27 routed
+.. table:: Clock tree, run r31 routed
 
    ======  ===========  ===========  ========  ================
    Corner  Earliest ns  Latest ns    Skew ns   Port registers
                                                from mean ns
    ======  ===========  ===========  ========  ================
-   ss      2.660        3.283        0.623     0.325
-   ff      0.954        1.209        0.255     0.113
-   tt      1.478        1.866        0.388     0.175
+   ss      2.483        2.998        0.515     0.282
+   ff      0.924        1.113        0.189     0.082
+   tt      1.398        1.699        0.301     0.141
    ======  ===========  ===========  ========  ================
 
 The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss, and 0.5 ns
-for the port registers about their mean at every corner. Run r27 misses the
-skew at ss by 23 ps (ECO revision 15 ps), since the taps behind chains of
-delay cells land early on extracted wires (signoff/pending). The register
-clock-pin slew at tt is 136 ps against a limit of 150 ps in run r27 (the
-sign-off command reads 136.3 ps).
+for the port registers about their mean at every corner. The tree's own
+nets reach at most 0.649 ns of slew at ss in both revisions, within the ECO
+revision's 1.0 ns. The register clock-pin slew at tt is 147 ps against a
+limit of 150 ps in run r31 (the sign-off command reads 147.5 ps in the
+base and 146.9 ps in the ECO revision).
 
 5. Port Budgets
 ===============
@@ -251,18 +245,18 @@ typical only, the power and the drop are estimates. The drop covers the
 block's grid up to its met5 pins. The drop along the chip's met5 straps adds
 to it.
 
-The worst drop of each rail in the sign-off runs of both revisions (run r27)
+The worst drop of each rail in the sign-off runs of both revisions (run r31)
 is given in the next table, against 1.80 V.
 
-.. table:: Static IR drop, run r27
+.. table:: Static IR drop, run r31
 
    ========  ====  ========  =======  ======  =========================================================
    Revision  Rail  Power mW  Drop mV  Drop %  Worst point (um)
    ========  ====  ========  =======  ======  =========================================================
-   Base      VDD   94.45     0.602    0.033   ``clock_trunk_1`` (962.32, 625.60)
-   Base      VSS   94.45     0.645    0.036   ``u_anchor_est.u_anchor_ram.u_macro`` (1,255.57, 1,027.63)
-   ECO       VDD   94.66     0.598    0.033   ``clock_trunk_1`` (962.32, 625.60)
-   ECO       VSS   94.66     0.645    0.036   ``u_anchor_est.u_anchor_ram.u_macro`` (1,255.57, 1,027.63)
+   Base      VDD   94.75     0.837    0.047   ``clock_branch_0_1`` (20.24, 70.72)
+   Base      VSS   94.75     0.704    0.039   ``clock_branch_1_6`` (970.14, 628.32)
+   ECO       VDD   95.08     0.835    0.046   ``clock_branch_0_1`` (20.24, 70.72)
+   ECO       VSS   95.08     0.709    0.039   ``clock_branch_1_6`` (970.14, 628.32)
    ========  ====  ========  =======  ======  =========================================================
 
 The SRAM has a typical-only timing view (TT, 1.8 V, 25 C). The flow reads a
@@ -275,21 +269,20 @@ it is an estimate. This includes the SRAM read paths in both Liberty views.
 8.1 Final Databases
 -------------------
 
-The final databases of the current RTL were made by run r27, ``make
-signoff`` of commit 5b1690b with ``--record``, which built both revisions
-to GDS, ran the sign-off of each (SIGNOFF FAIL for ``teds_demod`` and
-``teds_demod_eco``, record r27) and wrote their views. It started from the
-global-route database of run r26, whose stage inputs were the same. The
-figures of this datasheet are read from the databases and sign-off reports
-of r27. The databases are listed in the next table.
+The final databases of the current RTL were made by run r31, ``make
+signoff`` of commit d0d4d15 from an empty build folder, which built both
+revisions to GDS, ran the sign-off of each with the release bars (SIGNOFF
+PASS in both) and wrote their views (record r31). The figures of this
+datasheet are read from the databases and sign-off reports of r31. The
+databases are listed in the next table.
 
 .. table:: Final databases
 
    ========  ===============  =========  ===================================  ===================
    Revision  Folder           Made by    Last stage                           sha256, first 16
    ========  ===============  =========  ===================================  ===================
-   Base      build/flow/      run r27    closing ECO, route (``make final``)  906e23934b6b2beb
-   ECO       build/eco/       run r27    ECO round 2, route (``make eco``)    cc7aaed215bc346a
+   Base      build/flow/      run r31    closing ECO, route (``make final``)  b062aac00b9530e4
+   ECO       build/eco/       run r31    ECO round 2, route (``make eco``)    7d2ab76490d36b2f
    ========  ===============  =========  ===================================  ===================
 
 Each last stage is flow/eco_route.tcl, which routes the nets that its repair
@@ -334,19 +327,19 @@ wire parasitics only (``PIN_CAP NONE``) in pF and ohm.
 
 The sign-off command extracts each database again with the same two rules
 files, and with the kit's nominal rules at tt. Its totals of wire capacitance
-in run r27 are given in the next table, with the count of
-``*D_NET`` entries of each revision's SPEF files. The ``*D_NET`` totals of
+in run r31 are given in the next table, with the count of
+``*D_NET`` entries of each revision's ss SPEF file. The ``*D_NET`` totals of
 those files were summed outside the flow for runs r17 and r19, where they
-agreed with the sign-off's figures to 0.01 pF; r27's were not summed. No
+agreed with the sign-off's figures to 0.01 pF; r31's were not summed. No
 SPEF view is delivered at tt.
 
-.. table:: Wire capacitance, sign-off of run r27
+.. table:: Wire capacitance, sign-off of run r31
 
    ========  ======  ==============  ==============  ==============
    Revision  Nets    ss, maximum pF  ff, minimum pF  tt, nominal pF
    ========  ======  ==============  ==============  ==============
-   Base      54,588  456.12          377.96          425.59
-   ECO       54,681  457.37          378.88          426.70
+   Base      54,588  458.10          379.50          427.52
+   ECO       54,745  459.60          380.57          428.78
    ========  ======  ==============  ==============  ==============
 
 8.3 Views
@@ -401,7 +394,7 @@ the integrator's SRAM views.
 Both targets end with a check that every file exists and is not empty, and
 that neither SDC holds a ``$`` or a ``source``, ``if`` or ``info exists``
 command outside brace-quoted object names. ``make check-views`` runs the check
-alone. In run r27, ``make views`` wrote the nine views of the base and
+alone. In run r31, ``make views`` wrote the nine views of the base and
 passed the check, and ``make eco-views`` wrote the nine views of the ECO
 revision and passed it. The GDS, netlist and SPEF views are copies of the
 final files of their revision, and the LEF views of the two revisions are
@@ -419,8 +412,8 @@ shows.
    Revision  Use                         Database  Views             Hold         Max         Sign-off configuration
                                                                      uncertainty  transition
    ========  ==========================  ========  ================  ===========  ==========  ============================
-   Base      engineering-sample shuttle  run r27   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
-   ECO       production                  run r27   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
+   Base      engineering-sample shuttle  run r31   build/flow/views  40 ps        1.5 ns      signoff/teds_demod.toml
+   ECO       production                  run r31   build/eco/views   60 ps        1.0 ns      signoff/teds_demod_eco.toml
    ========  ==========================  ========  ================  ===========  ==========  ============================
 
 The ECO revision is made on the base's routed database in two stages:
@@ -431,7 +424,8 @@ ECO revision runs the two stages twice, the second round on the first
 round's extracted wires. The base's final views come from the same two
 stages run with the base's own limits on the finished base (its closing
 ECO). The ECO revision's netlist, placement and clock-tree structure are
-frozen. Clock buffers may be resized, and at most 2% of the instances may be
+frozen. Clock buffers may be resized, the tap levelling of the ECO rounds
+only swaps delay cells for others, and at most 2% of the instances may be
 added, resized or moved a few sites. A resized or moved cell ends at most
 10 sites (4.6 um) along its row and one row from its place in the base, and
 no cell of the base is removed. ``make eco-touch`` lists the touched cells

@@ -529,7 +529,7 @@ The outline is a rectangle of about 1.6:1, wide east-west, fixed at RTL freeze.
 Starting utilization is the floorplan tool's figure: the area of every
 instance at the start of placement (scan netlist, taps and macros) over the
 core area. The next table gives the measured areas of the current RTL and
-the outline they give at 45% (floorplan check, run r27).
+the outline they give at 45% (floorplan check, run r31).
 
 .. table:: Outline
 
@@ -627,7 +627,12 @@ leaf buffer that its clock pin had, and it is 0.05 to 0.1 ns slower at ss.
 A trunk of ``buf_16`` stages 1.5 mm apart runs north from the entry to the
 lower channel of the band and east along it on met3. A stage costs 0.6 to
 0.8 ns at ss because the buffer's own delay dominates, and ``buf_16`` is about
-13% faster than ``clkbuf_16`` into the same load. Taps on the trunk each serve
+13% faster than ``clkbuf_16`` into the same load. A stage's input net carries
+only the wire from the stage before and the stage's buffers: the trunk buffer
+that drives the next stage, and the branch buffers (``buf_16``), each of which
+drives up to eight taps of the stage's segment in their order along the
+trunk. No clock net thus carries a whole segment's taps, which would give its
+loads a slow edge at ss. Taps on the branches each serve
 a 300 um square of the core and drive one level of ``clkbuf_16`` leaf
 buffers, one for each cluster of up to 32 registers. Each SRAM clock pin is
 driven by its port gate, which stands beside the pin and hangs on the tap in
@@ -637,13 +642,17 @@ The AXI clock gate stays whole because the constraints name its pin. Early taps 
 padded with delay cells only where their earliest pin is more than 0.35 ns
 before the latest. The padding is chosen on placement estimates after the
 tree is built and chosen again on the global route, whose delays follow the
-extracted ones much more closely from tap to tap.
+extracted ones much more closely from tap to tap. The closing ECO levels the
+taps once more on the extracted wires, where it may swap a delay cell for
+another or add one, and the ECO revision's rounds, whose netlist is frozen,
+only swap them.
 
 The leaves and gate copies are sized for a register clock-pin slew of at most
 150 ps at the typical corner, and the port registers stay within 0.5 ns of
-their mean arrival. The tree after placement measured 3.463 ns of insertion
-delay and 0.479 ns of skew at ss, 134 ps of clock-pin slew at tt and 294 ps
-of port-register spread (Run Table, run r08).
+their mean arrival. The routed tree of the base revision measured 2.998 ns
+of insertion delay and 0.515 ns of skew at ss, 0.649 ns of slew on its own
+nets at ss, 147 ps of clock-pin slew at tt and 282 ps of port-register
+spread (Run Table, run r31).
 
 9.5 Power Grid
 --------------

@@ -71,6 +71,12 @@ parasitics in r07. Hold is at ff.
                               both revisions
    r28   fcbfc13  10          sign-off (GDS),      +0.123    0.0        +0.011    11 (GR)         0    394,795     51,701
                               clean, both
+   r29   dbcae34  10          sign-off (GDS),      +0.283    0.0        +0.005    30 (GR)         0    394,794     51,701
+                              clean, both
+   r30   d0d4d15  10          sign-off (GDS),      +0.283    0.0        +0.005    30 (GR)         0    394,794     51,701
+                              cut off in ECO
+   r31   d0d4d15  10          sign-off (GDS),      +0.283    0.0        +0.005    30 (GR)         0    394,794     51,701
+                              clean, both, signed
    ====  =======  ==========  ===================  ========  =========  ========  ==============  ===  ==========  =======
 
 The function checks of the testbench and mutants are in record r05. Run r06
@@ -168,6 +174,17 @@ overflow is that of the shift-mode stage's second session. Run r28
 (record r28) is ``make signoff`` of main with the tap, antenna, levelling
 and ECO transition mends from an empty build folder, with both sign-off
 runs made by hand after it; its row gives the base's sign-off figures.
+Run r29 (record r29) is ``make signoff`` of main with branch buffers on
+the clock trunk from an empty build folder, whose release steps failed on
+the record alone, with both revisions recorded after it; its row gives the
+base's sign-off figures. Run r30 (record r31, section 1) is ``make
+signoff`` of main with that record from an empty build folder: the base
+reached SIGNOFF PASS with the release bars, and the machine was shut down
+during the ECO revision's sign-off, so its ECO verdict was never read and
+its build folder was lost. Run r31 (record r31) is the same target run
+again from an empty build folder, whose two revisions reached SIGNOFF PASS
+with the release bars; the databases of r30 and r31 are those of r29 to
+the bit.
 
 Area is standard-cell area. In r01 and r03 it is the synthesized or scan
 netlist before repair, in r02 and r04 it is after repair and detailed

@@ -6,19 +6,18 @@ baseband ASIC, in sky130hd at 83.3 MHz (12.0 ns). It loads a slot grid of up to
 two-branch MRC equalization, max-log demapping and decision-directed anchor
 refinement, exchanging LLRs with the turbo decoder on each pass. It is one flat
 level of about 52,000 cells at `CHEST_WIDTH` 10 (51,701 after synthesis, run
-r27) and nine 512x32 SRAMs.
+r31) and nine 512x32 SRAMs.
 
-![Routed layout of run r28 (base), cells coloured by unit](runs/layout_routed.png)
+![Routed layout of run r31 (base), cells coloured by unit](runs/layout_routed.png)
 
 ## Targets and results
 
 The table gives each target against the measured result of both revisions
-of main, laid out by run r28 (record r28): `make signoff` of commit
-fcbfc13 from an empty build folder, the base `teds_demod` and the ECO
-revision `teds_demod_eco` on it, with both sign-off runs made after it
-with `--record`. A row gives the run that measured it, from the sign-off
-reports or from the own check that the row names. The port rows are still
-those of run r27, whose flow main no longer rebuilds. Timing covers
+of main, laid out by run r31 (record r31): `make signoff` of commit
+d0d4d15 from an empty build folder, uninterrupted, the base `teds_demod`
+and the ECO revision `teds_demod_eco` on it, both signed off with the
+release bars (`--release`). A row gives the run that measured it, from the
+sign-off reports or from the own check that the row names. Timing covers
 the func and shift modes at ss, tt and ff. A port row gives the worst
 setup and hold slack of the interface's port paths, with the budget as
 input or output delay, over both modes and every corner. Power and IR
@@ -29,45 +28,47 @@ r20) are in the README of commit c4d26b3.
 
 | Target | Limit | Base `teds_demod` | ECO `teds_demod_eco` | Run |
 |---|---|---|---|---|
-| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | 3,583 cycles | r27, bench `workload` |
-| LLR latency from grid read issue | 10 cycles | 10 cycles | 10 cycles | r27, bench `workload` |
-| Cells (synthesized netlist) | about 66,000 planned after the first synthesis (record r01), 72,000 ceiling | 51,701 | 51,701 (the same netlist) | r27 |
-| Starting utilization | 45% (all instances over the core) | 44.97% | 44.97% (the same outline) | r27, floorplan check |
-| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.727 mm2, 1.59 | 6.727 mm2, 1.59 | r27, sign-off goals |
-| Global routing | no overflow | 11 units (shift-mode stage), cleared by the detailed router | not read | r28 |
-| Detailed route | no violation | 0 violations | 0 violations | r28 |
-| Setup at ss after global route | within about 0.6 ns | -0.136 ns | not applicable | r26b, r27 |
-| Setup WNS at ss | 0 ns | +0.123 ns | +0.193 ns | r28 |
-| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.011 ns | +0.009 ns | r28 |
-| Port budget `fe_` | 4.8 ns | setup +3.136 ns, hold +0.056 ns | setup +3.127 ns, hold +0.034 ns | r27 |
-| Port budget `llr_` | 4.2 ns | setup +1.138 ns, hold +0.427 ns | setup +1.180 ns, hold +0.409 ns | r27 |
-| Port budget `apri_` | 4.2 ns | setup +2.383 ns, hold +0.050 ns | setup +2.367 ns, hold +0.031 ns | r27 |
-| Port budget `s_axi_` | 12.0 ns (against `aclk` in func) | setup +9.425 ns, hold +0.073 ns | setup +9.421 ns, hold +0.050 ns | r27 |
-| Port budget `irq` | 12.0 ns (against `aclk` in func) | setup +10.491 ns, hold +0.278 ns | setup +10.491 ns, hold +0.257 ns | r27 |
-| Port budget `aclk_phase` | 6.0 ns | setup +4.172 ns, hold +0.210 ns | setup +4.176 ns, hold +0.190 ns | r27 |
-| Port budget `scan_` | 20.0 ns in shift, 6.0 ns in func | setup +2.741 ns, hold +0.175 ns | setup +2.752 ns, hold +0.151 ns | r27 |
-| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over | **miss**: 36 pins over, all on the clock trunk net of `clock_trunk_1`, worst 1.085 ns at ss; 0 signal pins over | r28 |
-| Capacitance | Liberty | 0 pins over | 0 pins over | r28 |
-| Antenna | no violation | 0 nets | 0 nets | r28 |
-| Well taps | 15 um (kit rule) | pass | pass | r28 |
-| Static IR drop (estimate) | 3% per rail | 0.038% (0.686 mV), worst rail | 0.038% (0.684 mV), worst rail | r28 |
-| DRC | no marker | 0 markers (SRAM interiors and density not checked) | 0 markers (the same exclusions) | r28 |
-| LVS | match | pass | pass | r28 |
-| Power at the workload, func at tt (estimate) | 104.0 mW (goal of release 2.0) | 94.05 mW | 94.33 mW | r28 |
-| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 3.246 ns, **miss**: 0.765 ns (own check) | 3.246 ns, **miss**: 0.756 ns (own check) | r28 |
-| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 140.3 ps, 255 ps | 140.8 ps, 357 ps | r28 |
-| Hold buffers | under 8% of cell area | 0.26% | 0.29% | r28, own check |
-| Scan shift, final netlist | every chain | 8 chains of 494 to 495 flops | 8 chains of 494 to 495 flops | r28, own check |
-| Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.3%, 98.9% (same RTL) | r27 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 100%, 100% (same RTL) | r27 |
-| Instances touched by the ECO | at most 2%, moves of at most 10 sites and one row, none removed | not applicable | 856 of 59,797 base cells, 1.43% (the sign-off goal reads 1.77%); largest move 10 sites and one row; none removed | r28, own check and sign-off goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`, 30 passed) | SIGNOFF FAIL: electrical (`--record`) | r28 |
-| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | both to GDS in 2 h 13 min; its sign-off steps stopped with SIGNOFF ERROR (`--release --record` is refused) and were run after it; own check of the tree fails | the same | r28 |
+| Pass length, 150 kHz, anchor update included | 4,000 cycles | 3,583 cycles | 3,583 cycles | r31, bench `workload` |
+| LLR latency from grid read issue | 10 cycles | 10 cycles | 10 cycles | r31, bench `workload` |
+| Cells (synthesized netlist) | about 66,000 planned after the first synthesis (record r01), 72,000 ceiling | 51,701 | 51,701 (the same netlist) | r31 |
+| Starting utilization | 45% (all instances over the core) | 44.97% | 44.97% (the same outline) | r31, floorplan check |
+| Die area, aspect | 6.65 to 7.05 mm2, 1.5 to 1.7 | 6.727 mm2, 1.59 | 6.727 mm2, 1.59 | r31, sign-off goals |
+| Global routing | no overflow | **miss**: 30 units (shift-mode stage), cleared by the detailed router | not read | r31 |
+| Detailed route | no violation | 0 violations | 0 violations | r31 |
+| Setup at ss after global route | within about 0.6 ns | -0.073 ns | not applicable | r31 |
+| Setup WNS at ss | 0 ns | +0.283 ns | +0.263 ns | r31 |
+| Hold WNS, every mode and corner | 0 ns, with 40 ps (base) or 60 ps (ECO) of uncertainty | +0.005 ns | +0.015 ns | r31 |
+| Port budget `fe_` | 4.8 ns | setup +2.820 ns, hold +0.040 ns | setup +2.808 ns, hold +0.022 ns | r31 |
+| Port budget `llr_` | 4.2 ns | setup +1.474 ns, hold +0.384 ns | setup +1.970 ns, hold +0.263 ns | r31 |
+| Port budget `apri_` | 4.2 ns | setup +2.429 ns, hold +0.050 ns | setup +2.439 ns, hold +0.024 ns | r31 |
+| Port budget `s_axi_` | 12.0 ns (against `aclk` in func) | setup +9.399 ns, hold +0.173 ns | setup +9.398 ns, hold +0.154 ns | r31 |
+| Port budget `irq` | 12.0 ns (against `aclk` in func) | setup +10.546 ns, hold +0.256 ns | setup +10.548 ns, hold +0.235 ns | r31 |
+| Port budget `aclk_phase` | 6.0 ns | setup +3.946 ns, hold +0.271 ns | setup +3.938 ns, hold +0.253 ns | r31 |
+| Port budget `scan_` | 20.0 ns in shift, 6.0 ns in func | setup +2.541 ns, hold +0.141 ns | setup +2.536 ns, hold +0.123 ns | r31 |
+| Transition | Liberty and 1.5 ns (base), 1.0 ns on every net (ECO) | 0 pins over; clock tree nets at most 0.649 ns at ss | 0 pins over; clock tree nets at most 0.649 ns at ss | r31, sign-off and own check |
+| Capacitance | Liberty | 0 pins over | 0 pins over | r31 |
+| Antenna | no violation | 0 nets | 0 nets | r31 |
+| Well taps | 15 um (kit rule) | pass | pass | r31 |
+| Static IR drop (estimate) | 3% per rail | 0.047% (0.837 mV), worst rail | 0.046% (0.835 mV), worst rail | r31 |
+| DRC | no marker | 0 markers (SRAM interiors and density not checked) | 0 markers (the same exclusions) | r31 |
+| LVS | match | pass | pass | r31 |
+| Power at the workload, func at tt (estimate) | 104.0 mW (goal of release 2.0) | 94.75 mW | 95.08 mW | r31 |
+| Insertion delay, skew at ss, routed | 3.5 ns, 0.6 ns | 2.998 ns, 0.515 ns | 2.988 ns, 0.506 ns | r31, own check |
+| Clock-pin slew at tt, port registers about their mean | 150 ps, 500 ps | 147.5 ps, 282 ps | 146.9 ps, 287 ps | r31 |
+| Hold buffers | under 8% of cell area | 0.20% | 0.21% | r31, own check |
+| Scan shift, final netlist | every chain | 8 chains of 494 to 495 flops | 8 chains of 494 to 495 flops | r31, own check |
+| Coverage, lines and branches | 90% | 99.3%, 98.9% | 99.3%, 98.9% (same RTL) | r31 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 100%, 100% (same RTL) | r31 |
+| Instances touched by the ECO | at most 2%, moves of at most 10 sites and one row, none removed | not applicable | 806 of 59,714 base cells, 1.35% (the sign-off goal reads 1.68%); largest move 10 sites and one row; none removed | r31, own check and sign-off goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (`--release`, 30 passed) | SIGNOFF PASS with the release bars (`--release`, 31 passed) | r31 |
+| `make signoff`, clean checkout | both revisions to GDS, SIGNOFF PASS, own checks pass | to GDS in 1 h 29 min; SIGNOFF PASS; own checks pass | to GDS; SIGNOFF PASS; own checks pass; whole target 2 h 38 min | r31 |
 
 ## Status
 
-**Main is not signed off.** Release 1.1 (commit 320d48d) remains the
-signed release; its figures, Integration Datasheet and report excerpts
+**Main's layout is signed off** by run r31 (record r31), `make signoff`
+of commit d0d4d15 from an empty build folder: both revisions reach SIGNOFF
+PASS with the release bars, and every own check passes. Release 1.1 (commit 320d48d)
+is the last release; its figures, Integration Datasheet and report excerpts
 (runs/r17_base_reports.txt, runs/r19_eco_reports.txt) are those of commit
 c4d26b3. Main holds the anchor refinement mend, the ECO move bound and the
 power gates on top of it:
@@ -91,25 +92,22 @@ power gates on top of it:
 The outline is 3273.82 by 2054.72 um (6.727 mm2, aspect 1.59), sized at
 45% starting utilization (record r26). Rows are cut one routing cell above
 and below each macro, and the tap stage then gives each row a tap wherever
-the cut leaves it beyond 14 um of a tap along one of its wells. The routed
-antenna repair moves a net's long runs two layers up where its diode did
-not protect the gate. The ECO rounds mend the nets still over their
-transition target after legalization with new cells only. The closing ECO
-and the ECO rounds level the clock taps again on the extracted wires.
-The shift-mode hold stage routes its repaired placement in a second
+the cut leaves it beyond 14 um of a tap along one of its wells. The clock
+trunk runs in stages 1.5 mm apart; a stage's input net carries only the
+trunk buffer to the next stage and the stage's branch buffers, each of
+which drives up to eight taps (Slot Demodulator Datasheet, 9.4). The
+routed antenna repair moves a net's long runs two layers up where its
+diode did not protect the gate. The closing ECO levels the clock taps
+again on the extracted wires, swapping or adding delay cells; the ECO
+rounds, whose netlist is frozen, only swap them, and they mend the nets
+still over their transition target after legalization with new cells
+only. The shift-mode hold stage routes its repaired placement in a second
 session when the incremental route stops with GRT-0183, an OpenROAD fault.
 
-Run r28 laid out main from an empty build folder (record r28). Sign-off
-passes the base, also with the release bars, but the base's own clock
-tree check fails. It fails the ECO revision on electrical alone: 36 pins of the clock trunk net behind `clock_trunk_1` read up to
-1.085 ns at ss against the revision's 1.0 ns, and every signal net passes.
-The routed tree misses its 0.6 ns of skew in both revisions (0.765 and
-0.756 ns). The tap distance, the antenna net and the signal transitions of
-run r27 are met. Commit ef40c18, after r28, changes the wire levelling so
-that it no longer swings between rounds and can add a delay cell to an
-early tap; on a copy of r28's base it reached 0.674 ns, and no clean
-layout holds it. The Integration Datasheet still describes r27's databases.
-The layout needs no separate ECO or metal-change script.
+In run r31 the routed tree reads 0.515 ns of skew (base) and 0.506 ns
+(ECO) at ss against 0.6 ns, with 2.998 and 2.988 ns of insertion delay,
+and no net of the ECO revision, clock nets included, is over 1.0 ns at any
+corner or mode. The layout needs no separate ECO or metal-change script.
 
 The sign-off coverage reads 99.3% of lines and 98.9% of branches by the
 design's own bench. Not reached: the clamp of a Q correction at -4096
@@ -118,13 +116,15 @@ limits (lines 821, 822, 826 and 827), which no update of the bench's
 vectors reaches, and the test-mode arm of rtl/reset_sync.sv (line 24).
 
 Open, each with its figure in signoff/pending or in the record named:
-- The three rows of signoff/pending: global route overflow cleared by the
-  detailed router, the routed tree's skew and the ECO's transition on the
-  clock trunk.
+- The one row of signoff/pending: global route overflow (30 units) cleared
+  by the detailed router.
+- The base's hold at ff is +0.005 ns and the register clock-pin slew at tt
+  147.5 ps against 150 ps, the smallest margins of run r31 (record r31,
+  sections 4 and 5).
 - The rtl check rests 275 of 12,694 compare points on random cycles, and
   19 registers behind its `[[retimed]]` list never changed in them
-  (record r27, section 4).
-- Every hold repair reads one corner a session; r28's base holds 0.26% of
+  (record r27, section 4; the sign-off of run r31 reads the same).
+- Every hold repair reads one corner a session; r31's base holds 0.20% of
   its cell area in hold buffers.
 
 ## Documents
@@ -166,7 +166,7 @@ GDS it runs two lanes side by side: the base's sign-off, own checks and
 views beside the two ECO rounds, then the ECO's own checks and views beside
 its sign-off. The side lane takes `SIDE_THREADS` cores and writes to
 build/logs/; on 15 cores, `make signoff THREADS=8 SIDE_THREADS=7
-GDS_THREADS=15`; the whole target then took 5 h 34 min in run r20 (record r20). Both sign-off runs take the release bars (`--release`),
+GDS_THREADS=15`; the whole target then took 2 h 38 min in run r31 (record r31). Both sign-off runs take the release bars (`--release`),
 under which nothing may be open and the figures must match
 runs/signoff.csv. `RELEASE_FLAGS=--record` runs them with `--record`
 instead, which renews that file after a change that moves the figures.
